@@ -1,0 +1,17 @@
+=============
+Neversink-AMU
+=============
+
+Neversink-AMU is the scoped atomic and data-bank unit of one L2 slice of a GPU
+compute die. It holds 64 KB of slice data in four bank partitions around a
+spine, performs reads, fills, byte-enabled writes and integer atomics, orders
+releases by source and sends named L1 invalidations. It is built in ASAP7 at
+960 MHz.
+
+- `Neversink-AMU specification <plan.html>`_ gives the units, pipeline,
+  throughput, floorplan, clocking, reset, scan, power grid and targets.
+- `Neversink-AMU ports and registers <interface.html>`_ specifies everything
+  seen at the ports and registers, including the ordering rules.
+- `Design review <design_review.html>`_ lists the faults found in the
+  architecture, their fixes and the runs that cover them.
+- `Neversink-AMU integration <integration.html>`_ is for the chip team.
