@@ -1,0 +1,421 @@
+set ::flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set ::stage_start [clock milliseconds]
+
+proc read_views {{corner slow}} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  set libs [expr {$corner eq "fast" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
+  foreach lib $libs {
+    read_liberty $lib
+  }
+}
+
+proc read_settings {} {
+  uplevel #0 [list source [file join $::flow_dir settings platform.tcl]]
+  foreach stage {floorplan pdn scan place} {
+    uplevel #0 [list source [file join $::flow_dir settings $::env(DESIGN_NAME)_$stage.tcl]]
+  }
+}
+
+proc set_parasitics {} {
+  source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# An object pattern that matches nothing only warns in the timer, so a constraint could silently
+# fall away: stop the stage instead.
+proc read_constraints {sdc} {
+  if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+  }
+  tee -quiet -variable log [list read_sdc $sdc]
+  if {$log ne ""} {
+    puts $log
+  }
+  set misses [regexp -all -inline -line {^.*(not found|does nothing|matches nothing).*$} $log]
+  if {[llength $misses]} {
+    error "[llength $misses] constraints in $sdc match nothing"
+  }
+}
+
+proc open_stage {odb {corner slow}} {
+  read_settings
+  set_thread_count $::env(NUM_CORES)
+  read_views $corner
+  read_db $odb
+  read_constraints $::env(SDC_FILE)
+  set_parasitics
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[[ord::get_db] getTech] getDbUnitsPerMicron])}
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}
+}
+
+proc snap {value pitch {offset 0}} {
+  expr {$offset + floor(($value - $offset) / $pitch + 1e-9) * $pitch}
+}
+
+# distance between the tracks of a layer across its direction, in microns
+proc track_pitch {layer} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer]
+  set grid [$block findTrackGrid $layer]
+  set along [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+  microns [expr {[lindex $along 1] - [lindex $along 0]}]
+}
+
+# instances of one master, in the order of the indices that pattern captures from their names
+proc instances_by_index {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set name [string map {\\ ""} [$inst getName]]
+    set indices [lrange [regexp -inline $pattern $name] 1 end]
+    if {![llength $indices]} {
+      error "macro $name does not match $pattern"
+    }
+    lappend found [list $indices $inst]
+  }
+  set order [lsort -index 0 -dictionary $found]
+  return $order
+}
+
+# bus bits of a port in index order, or the port itself
+proc port_bits {name} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    set plain [string map {\\ ""} $port]
+    if {$plain eq $name} {
+      return [list $port]
+    }
+    set head [string length $name]
+    if {[string range $plain 0 $head] eq "$name\[" && [scan [string range $plain $head end] {[%d]%s} index rest] == 1} {
+      lappend bits [list $index $port]
+    }
+  }
+  if {![llength $bits]} {
+    error "port $name not found"
+  }
+  lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }
+}
+
+proc instance_area {inst} {
+  set master [$inst getMaster]
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# cells, taps and macros over the core, which may be a polygon
+proc utilization {} {
+  set block [ord::get_db_block]
+  set points [[$block getCoreAreaPolygon] getPoints]
+  set core_area 0.0
+  foreach a $points b [concat [lrange $points 1 end] [lrange $points 0 0]] {
+    set core_area [expr {$core_area + [microns [lindex $a 0]] * [microns [lindex $b 1]] - [microns [lindex $b 0]] * [microns [lindex $a 1]]}]
+  }
+  set core_area [expr {abs($core_area) / 2}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_SPACER}} continue
+    set used [expr {$used + [instance_area $inst]}]
+  }
+  expr {100.0 * $used / $core_area}
+}
+
+proc cell_counts {} {
+  set counts [dict create cells 0 taps 0 macros 0 flops 0 buffers 0 area 0.0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$master isBlock]} {
+      dict incr counts macros
+    } elseif {$type eq "CORE_WELLTAP"} {
+      dict incr counts taps
+    } else {
+      dict incr counts cells
+      dict set counts area [expr {[dict get $counts area] + [instance_area $inst]}]
+      set name [$master getName]
+      if {[regexp {^(S?DFF|SDF)} $name]} {
+        dict incr counts flops
+      } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+        dict incr counts buffers
+      }
+    }
+  }
+  return $counts
+}
+
+# every macro fixed, inside the core, on the grid, in an allowed orientation and clear of the others
+proc check_macros {{orientations {R0 MY MX R180}}} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$inst getOrient] ni $orientations} {
+      lappend faults "$name is in [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {other x0 y0 x1 y1} $boxes {
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  if {[llength $faults]} {
+    error "illegal macro placement:\n[join $faults \n]"
+  }
+  puts "macros: [expr {[llength $boxes] / 5}] placed legally"
+}
+
+# every supply pin on a supply net of its kind, and each supply net one connected grid
+proc check_supplies {{floorplan 0}} {
+  set block [ord::get_db_block]
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins unconnected, first [lrange $open 0 9]"
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    if {$floorplan} {
+      check_power_grid -net [$net getName] -floorplanning
+    } else {
+      check_power_grid -net [$net getName]
+    }
+  }
+  puts "supplies: every supply pin connected"
+}
+
+proc check_endpoints {} {
+  tee -quiet -variable log {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock}
+  if {[regexp {Warning: There (is|are) (\d+)} $log]} {
+    puts $log
+    error "timing constraints leave pins unconstrained"
+  }
+  puts "endpoints: every endpoint constrained"
+}
+
+# plain flops become their scan twins, shift enable on SE and SI left for stitching
+proc swap_scan_flops {twins enable_port inverter exclude} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set inverter_master [$db findMaster $inverter]
+  set swapped 0
+  set inverted 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[llength [lsearch -all -inline -glob -nocase $exclude $name]]} continue
+    foreach {pattern twin invert} $twins {
+      if {![regexp "^$pattern\$" $master]} continue
+      regsub "^$pattern\$" $master $twin twin
+      set twin_master [$db findMaster $twin]
+      if {$twin_master eq "NULL"} {
+        error "scan twin $twin of $master not found"
+      }
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+      odb::dbInst_destroy $inst
+      set flop [odb::dbInst_create $block $twin_master $name]
+      [$flop findITerm CLK] connect [dict get $nets CLK]
+      [$flop findITerm D] connect [dict get $nets D]
+      [$flop findITerm SE] connect $enable
+      if {$invert} {
+        set inner [odb::dbNet_create $block "${name}_scan_qn"]
+        [$flop findITerm QN] connect $inner
+        set restore [odb::dbInst_create $block $inverter_master "${name}_scan_inverter"]
+        [$restore findITerm A] connect $inner
+        [$restore findITerm Y] connect [dict get $nets Q]
+        incr inverted
+      } else {
+        [$flop findITerm QN] connect [dict get $nets QN]
+      }
+      incr swapped
+      break
+    }
+  }
+  puts "scan: $swapped flops swapped, $inverted of them with an inverter behind QN"
+  return $swapped
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc instance_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# serpentine over bands of rows, northward when up is 1
+proc serpentine {flops band up} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [instance_center $inst] x y
+    set row [expr {$y / $band}]
+    if {!$up} {
+      set row [expr {-$row}]
+    }
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+proc port_net {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "scan port $port not found"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${port}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Chains take equal shares of the flops in strips from west to east. Each runs north through the west
+# half of its strip and back south through the east half, so it starts and ends near its own ports.
+# SDFH gives only QN, so every stage inverts what it passes on. The chain file marks the flops that
+# hold the complement of the bit shifted in, and the scan output gives the last one's complement.
+proc stitch_scan_chains {chains in_port out_port band chain_file} {
+  set block [ord::get_db_block]
+  set band [dbu $band]
+  set keyed {}
+  foreach inst [scan_flops] {
+    lassign [instance_center $inst] x y
+    lappend keyed [list $x $inst]
+  }
+  set flops [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+  set total [llength $flops]
+  set out [open $chain_file w]
+  puts $out "chain\tposition\tinstance\tinverted"
+  set first 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set count [expr {$total / $chains + ($chain < $total % $chains)}]
+    set strip [lrange $flops $first [expr {$first + $count - 1}]]
+    incr first $count
+    set half [expr {$count / 2}]
+    set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] [serpentine [lrange $strip $half end] $band 0]]
+    set previous [port_net $block [lindex [port_bits $in_port] $chain]]
+    set position 0
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect $previous
+      set qn [$inst findITerm QN]
+      set previous [$qn getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        $qn connect $previous
+      }
+      puts $out "$chain\t$position\t[string map {\\ ""} [$inst getName]]\t[expr {$position % 2}]"
+      incr position
+    }
+    set bterm [$block findBTerm [lindex [port_bits $out_port] $chain]]
+    set tied [$bterm getNet]
+    if {$tied ne "NULL"} {
+      $bterm disconnect
+      release_tie $tied
+    }
+    $bterm connect $previous
+    puts "scan: chain $chain has $position flops"
+  }
+  close $out
+}
+
+# drop a constant net and its tie cell once nothing reads it
+proc release_tie {net} {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} return
+  foreach inst $drivers {
+    if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+proc timing_summary {} {
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  dict create wns_ps [format %.1f $wns] tns_ps [format %.1f $tns] worst_start $start worst_end $end
+}
+
+proc write_metrics {file metrics} {
+  dict set metrics runtime_s [format %.0f [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
+  set out [open $file w]
+  dict for {key value} $metrics {
+    puts $out "$key\t$value"
+  }
+  close $out
+  dict for {key value} $metrics {
+    puts [format "%-16s %s" $key $value]
+  }
+}
+
+# usage and overflow from the global router's closing table
+proc route_estimate {} {
+  tee -quiet -variable log {global_route -verbose -allow_congestion}
+  set found [regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $log -> usage horizontal vertical overflow]
+  if {!$found} {
+    puts $log
+    error "global route gave no congestion table"
+  }
+  set tightest ""
+  regexp -line {Tightest area (.*)$} $log -> tightest
+  dict create route_usage_pct $usage overflow $overflow overflow_h $horizontal overflow_v $vertical tightest $tightest
+}

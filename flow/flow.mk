@@ -1,0 +1,152 @@
+BUILD ?= build
+FLOW := flow
+NUM_CORES ?= $(or $(PNR_THREADS),8)
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+asap7_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+SRAMS := fakeram_256x64 fakeregfile_32x46
+
+export PLATFORM_DIR NUM_CORES
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+
+# levels
+BANK_DIR ?= $(BUILD)/amu_bank
+TOP_DIR ?= $(BUILD)/amu_top
+BANK_NETLIST ?= $(BANK_DIR)/synth.v
+TOP_NETLIST ?= $(TOP_DIR)/synth.v
+BANK_SDC ?= constraints/amu_bank.func.sdc
+TOP_SDC ?= constraints/amu_top.func.sdc
+BANK_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(SRAMS)))
+BANK_SLOW_LIBS := $(call asap7_libs,SS) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(SRAMS)))
+BANK_FAST_LIBS := $(call asap7_libs,FF) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(SRAMS)))
+BANK_VIEWS := $(BANK_DIR)/amu_bank.lef $(BANK_DIR)/amu_bank_slow.lib $(BANK_DIR)/amu_bank_fast.lib
+TOP_LEFS := $(BANK_DIR)/amu_bank.lef
+TOP_SLOW_LIBS := $(call asap7_libs,SS) $(BANK_DIR)/amu_bank_slow.lib
+TOP_FAST_LIBS := $(call asap7_libs,FF) $(BANK_DIR)/amu_bank_fast.lib
+
+COMMON := $(FLOW)/common/procs.tcl $(FLOW)/settings/platform.tcl
+STAGES := floorplan pdn scan place
+
+# $(call settings,LEVEL,STAGES) names the settings files that a stage reads
+settings = $(foreach stage,$(2),$(FLOW)/settings/$(1)_$(stage).tcl)
+
+# $(call level_env,NAME,DIR,NETLIST,SDC,LEFS,SLOW,FAST)
+level_env = DESIGN_NAME=$(1) RESULTS_DIR=$(2) NETLIST=$(3) SDC_FILE=$(4) \
+  ADDITIONAL_LEFS="$(5)" SLOW_LIB_FILES="$(6)" FAST_LIB_FILES="$(7)"
+bank_env = $(call level_env,amu_bank,$(BANK_DIR),$(BANK_NETLIST),$(BANK_SDC),$(BANK_LEFS),$(BANK_SLOW_LIBS),$(BANK_FAST_LIBS))
+top_env = $(call level_env,amu_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_LEFS),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+
+# A stage reruns when the sum of its inputs changes, not their dates, so an unchanged
+# checkpoint from an earlier stage stops the chain.
+# $(call inputs_sum) as the recipe of a .sum file
+inputs_sum = @mkdir -p $(@D)/logs; sha256sum $(filter-out FORCE,$^) > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call run_stage,ENV,SCRIPT,LOG,EXTRA) leaves no output behind when the stage fails
+run_stage = @echo "$(3:.log=)"; \
+  set -o pipefail; $(1) $(4) $(PNR) -exit -no_splash -threads $(NUM_CORES) $(2) > $(3) 2>&1 || { tail -20 $(3); rm -f $@; exit 1; }
+
+.PHONY: FORCE bank bank-floorplan bank-pdn bank-scan bank-place bank-views \
+  top top-floorplan top-pdn top-scan top-place pictures check-floorplan check-floorplan-top clean-layout
+FORCE:
+
+# bank
+$(BANK_DIR)/1_floorplan.sum: $(BANK_NETLIST) $(BANK_SDC) $(FLOW)/bank/floorplan.tcl $(call settings,amu_bank,floorplan scan) $(COMMON) FORCE
+	$(inputs_sum)
+$(BANK_DIR)/1_floorplan.odb: $(BANK_DIR)/1_floorplan.sum
+	$(call run_stage,$(bank_env),$(FLOW)/bank/floorplan.tcl,$(BANK_DIR)/logs/1_floorplan.log)
+
+$(BANK_DIR)/2_pdn.sum: $(BANK_DIR)/1_floorplan.odb $(FLOW)/bank/pdn.tcl $(call settings,amu_bank,floorplan pdn) $(COMMON) FORCE
+	$(inputs_sum)
+$(BANK_DIR)/2_pdn.odb: $(BANK_DIR)/2_pdn.sum
+	$(call run_stage,$(bank_env),$(FLOW)/bank/pdn.tcl,$(BANK_DIR)/logs/2_pdn.log)
+
+$(BANK_DIR)/3_scan_swap.sum: $(BANK_DIR)/2_pdn.odb $(FLOW)/bank/scan_swap.tcl $(call settings,amu_bank,scan) $(COMMON) FORCE
+	$(inputs_sum)
+$(BANK_DIR)/3_scan_swap.odb: $(BANK_DIR)/3_scan_swap.sum
+	$(call run_stage,$(bank_env),$(FLOW)/bank/scan_swap.tcl,$(BANK_DIR)/logs/3_scan_swap.log)
+
+$(BANK_DIR)/4_place.sum: $(BANK_DIR)/3_scan_swap.odb $(FLOW)/bank/place.tcl $(call settings,amu_bank,scan place) $(COMMON) FORCE
+	$(inputs_sum)
+$(BANK_DIR)/4_place.odb $(BANK_DIR)/4_place.def $(BANK_DIR)/4_place.v $(BANK_DIR)/scan_chains.tsv &: $(BANK_DIR)/4_place.sum
+	$(call run_stage,$(bank_env),$(FLOW)/bank/place.tcl,$(BANK_DIR)/logs/4_place.log)
+
+# One session per corner: with both loaded, the fast view would take the slow clock-to-output.
+$(BANK_DIR)/5_views.sum: $(BANK_DIR)/4_place.odb $(BANK_SDC) $(FLOW)/bank/write.tcl $(COMMON) FORCE
+	$(inputs_sum)
+$(BANK_VIEWS) &: $(BANK_DIR)/5_views.sum
+	$(call run_stage,$(bank_env),$(FLOW)/bank/write.tcl,$(BANK_DIR)/logs/5_write_slow.log,VIEW_CORNER=slow)
+	$(call run_stage,$(bank_env),$(FLOW)/bank/write.tcl,$(BANK_DIR)/logs/5_write_fast.log,VIEW_CORNER=fast)
+
+bank-floorplan: $(BANK_DIR)/1_floorplan.odb
+bank-pdn: $(BANK_DIR)/2_pdn.odb
+bank-scan: $(BANK_DIR)/3_scan_swap.odb
+bank-place: $(BANK_DIR)/4_place.odb
+bank-views: $(BANK_VIEWS)
+bank: bank-views runs/place_amu_bank.png
+
+# top
+$(TOP_DIR)/1_floorplan.sum: $(TOP_NETLIST) $(TOP_SDC) $(BANK_VIEWS) $(FLOW)/top/floorplan.tcl $(call settings,amu_top,floorplan) $(COMMON) FORCE
+	$(inputs_sum)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.sum
+	$(call run_stage,$(top_env),$(FLOW)/top/floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log)
+
+$(TOP_DIR)/2_pdn.sum: $(TOP_DIR)/1_floorplan.odb $(FLOW)/top/pdn.tcl $(call settings,amu_top,floorplan pdn) $(COMMON) FORCE
+	$(inputs_sum)
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_pdn.sum
+	$(call run_stage,$(top_env),$(FLOW)/top/pdn.tcl,$(TOP_DIR)/logs/2_pdn.log)
+
+$(TOP_DIR)/3_scan_swap.sum: $(TOP_DIR)/2_pdn.odb $(FLOW)/top/scan_swap.tcl $(call settings,amu_top,scan) $(COMMON) FORCE
+	$(inputs_sum)
+$(TOP_DIR)/3_scan_swap.odb: $(TOP_DIR)/3_scan_swap.sum
+	$(call run_stage,$(top_env),$(FLOW)/top/scan_swap.tcl,$(TOP_DIR)/logs/3_scan_swap.log)
+
+$(TOP_DIR)/4_place.sum: $(TOP_DIR)/3_scan_swap.odb $(FLOW)/top/place.tcl $(call settings,amu_top,floorplan scan place) $(COMMON) FORCE
+	$(inputs_sum)
+$(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.def $(TOP_DIR)/4_place.v $(TOP_DIR)/scan_chains.tsv &: $(TOP_DIR)/4_place.sum
+	$(call run_stage,$(top_env),$(FLOW)/top/place.tcl,$(TOP_DIR)/logs/4_place.log)
+
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-pdn: $(TOP_DIR)/2_pdn.odb
+top-scan: $(TOP_DIR)/3_scan_swap.odb
+top-place: $(TOP_DIR)/4_place.odb
+top: top-place runs/place_amu_top.png
+
+# pictures
+runs/place_%.png: $(BUILD)/%/4_place.def $(FLOW)/common/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ ADDITIONAL_LEFS="$(BANK_LEFS) $(if $(findstring amu_top,$*),$(TOP_LEFS))" \
+	  HIDE_LAYERS="M1 V1 M2 V2 $(if $(findstring amu_top,$*),V4 M5 V5 M6 V6 V7 M8 V8 M9)" \
+	  $(OPENROAD) -exit -no_splash -gui $(FLOW)/common/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+pictures: runs/place_amu_bank.png runs/place_amu_top.png
+
+# floorplan and scan targets
+check_floorplan = $(PYTHON) tests/check_floorplan.py --def $(1) \
+  $(addprefix --settings ,$(FLOW)/settings/platform.tcl $(call settings,$(2),$(STAGES))) \
+  --limits signoff/$(2).limits.toml $(addprefix --lef ,$(SC_LEF) $(3))
+
+check-floorplan: $(BANK_DIR)/4_place.def
+	$(call check_floorplan,$<,amu_bank,$(BANK_LEFS))
+	@mkdir -p $(BANK_DIR)/logs
+	@$(call check_floorplan,tests/cases/bank_misplaced.def,amu_bank,$(BANK_LEFS)) > $(BANK_DIR)/logs/check_floorplan_case.log 2>&1; \
+	  cat $(BANK_DIR)/logs/check_floorplan_case.log; \
+	  if tail -1 $(BANK_DIR)/logs/check_floorplan_case.log | grep -q ": FAIL$$"; then \
+	    echo "tests/cases/bank_misplaced.def: rejected, as it must be"; \
+	  else \
+	    echo "tests/cases/bank_misplaced.def was not rejected by its checks"; exit 1; \
+	  fi
+
+check-floorplan-top: $(TOP_DIR)/4_place.def
+	$(call check_floorplan,$<,amu_top,$(TOP_LEFS))
+
+clean-layout:
+	rm -rf $(addprefix $(BANK_DIR)/,*.odb *.def *.sum *.metrics logs) $(addprefix $(TOP_DIR)/,*.odb *.def *.sum *.metrics logs)

@@ -1,0 +1,7 @@
+set supply_pin_layer M6
+set rail_width 0.018
+set strap_layers {M5 M6}
+set strap_width {0.12 0.288}
+set strap_spacing {0.072 0.096}
+set strap_pitch {5.4 5.4}
+set strap_offset {0.3 0.513}

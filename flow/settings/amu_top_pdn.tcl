@@ -1,0 +1,12 @@
+set supply_pin_layer M9
+set rail_width 0.018
+set strap_layers {M5 M6}
+set strap_width {0.12 0.288}
+set strap_spacing {0.072 0.096}
+set strap_pitch {5.4 5.4}
+set strap_offset {0.3 0.513}
+set mesh_layers {M8 M9}
+set mesh_width {1.6 1.6}
+set mesh_spacing {0.8 0.8}
+set mesh_pitch {21.6 21.6}
+set mesh_offset {2.0 2.0}

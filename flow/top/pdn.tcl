@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] .. common procs.tcl]
+open_stage $::env(RESULTS_DIR)/1_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps in the spine, mesh over all
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach layer [concat $strap_layers $mesh_layers] width [concat $strap_width $mesh_width] \
+    spacing [concat $strap_spacing $mesh_spacing] pitch [concat $strap_pitch $mesh_pitch] offset [concat $strap_offset $mesh_offset] {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 [lindex $strap_layers 0]]
+add_pdn_connect -grid core -layers $strap_layers
+# M6 reaches the mesh through stacked vias alone, so that M7 stays free for signals over the banks.
+# The cut pitches keep the V6 and V8 arrays to the deck's spacing.
+add_pdn_connect -grid core -layers [list [lindex $strap_layers 1] [lindex $mesh_layers 1]] -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers $mesh_layers -cut_pitch {0.114 0.114}
+
+# banks, fed from the mesh at their M6 pins
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -halo [list $macro_halo $macro_halo]
+add_pdn_stripe -grid banks -layer [lindex $mesh_layers 0] -width [lindex $mesh_width 0] -spacing [lindex $mesh_spacing 0] \
+  -pitch [lindex $mesh_pitch 0] -offset [lindex $mesh_offset 0]
+add_pdn_connect -grid banks -layers [list [lindex $strap_layers 1] [lindex $mesh_layers 1]] -cut_pitch {0.34 0.08}
+add_pdn_connect -grid banks -layers $mesh_layers -cut_pitch {0.114 0.114}
+
+pdngen
+check_supplies 1
+write_db $::env(RESULTS_DIR)/2_pdn.odb
