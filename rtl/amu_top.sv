@@ -39,6 +39,7 @@ module amu_top
 );
 
   localparam int BANK_BITS = $clog2(BANKS);
+  localparam int SELECT_BITS = 2 * (1 << (SOURCE_BITS / 2));
 
   // reset
   logic                             spine_reset;
@@ -52,6 +53,7 @@ module amu_top
   logic [BANKS*OP_BITS-1:0]         beat_op;
   logic [BANKS-1:0]                 beat_wide;
   logic [BANKS*SOURCE_BITS-1:0]     beat_source;
+  logic [BANKS*SELECT_BITS-1:0]     beat_select;
   logic [BANKS*TAG_BITS-1:0]        beat_tag;
   logic [BANKS*DATA_BITS-1:0]       beat_data;
   logic [BANKS*BE_BITS-1:0]         beat_be;
@@ -68,10 +70,14 @@ module amu_top
 
   // hold buffer
   logic [BANKS*HOLD_DEPTH-1:0]      hold_match;
-  logic [HOLD_DEPTH*SOURCE_BITS-1:0] hold_entry_source;
+  logic [HOLD_DEPTH-1:0]            hold_entry_valid;
+  logic [HOLD_DEPTH*SELECT_BITS-1:0] hold_entry_select;
+  logic [HOLD_DEPTH*SOURCE_BITS-1:0] hold_entry_next_source;
+  logic [HOLD_DEPTH*BANKS-1:0]      hold_entry_rewrite;
   logic [HOLD_DEPTH-1:0]            hold_entry_zero;
   logic [BANKS-1:0]                 lane_open;
   logic                             hold_lane_valid;
+  logic [BANKS-1:0]                 hold_lane;
   logic                             hold_answer_valid;
   logic                             hold_retry;
   logic                             hold_reserve;
@@ -81,6 +87,7 @@ module amu_top
   logic [OP_BITS-1:0]               hold_op;
   logic                             hold_wide;
   logic [SOURCE_BITS-1:0]           hold_source;
+  logic [SELECT_BITS-1:0]           hold_select;
   logic [TAG_BITS-1:0]              hold_tag;
   logic [DATA_BITS-1:0]             hold_data;
   logic [BE_BITS-1:0]               hold_be;
@@ -92,6 +99,7 @@ module amu_top
   // write counters
   logic [SOURCE_BITS-1:0]           count_source;
   logic [COUNT_BITS-1:0]            count_value;
+  logic [$clog2(BANKS+2)-1:0]       count_pending;
   logic [BANKS:0]                   increment_valid;
   logic [(BANKS+1)*SOURCE_BITS-1:0] increment_source;
   logic [BANKS-1:0]                 decrement_valid;
@@ -128,6 +136,7 @@ module amu_top
   logic [BANKS*TAG_BITS-1:0]        side_tag;
   logic [BANKS*BANK_STATUS_BITS-1:0] side_status;
   logic [BANKS-1:0]                 side_pop;
+  logic                             answer_free;
   logic                             answer_valid;
   logic [BANK_BITS-1:0]             answer_lane;
   logic [SOURCE_BITS-1:0]           answer_source;
@@ -197,6 +206,7 @@ module amu_top
     .beat_op           (beat_op),
     .beat_wide         (beat_wide),
     .beat_source       (beat_source),
+    .beat_select       (beat_select),
     .beat_tag          (beat_tag),
     .beat_data         (beat_data),
     .beat_be           (beat_be),
@@ -229,6 +239,7 @@ module amu_top
     .beat_op               (beat_op),
     .beat_wide             (beat_wide),
     .beat_source           (beat_source),
+    .beat_select           (beat_select),
     .beat_tag              (beat_tag),
     .beat_data             (beat_data),
     .beat_be               (beat_be),
@@ -239,12 +250,16 @@ module amu_top
     .beat_config           (beat_config),
     .beat_spine_config     (beat_spine_config),
     .beat_match            (hold_match),
-    .entry_source          (hold_entry_source),
+    .entry_valid           (hold_entry_valid),
+    .entry_select          (hold_entry_select),
+    .entry_next_source     (hold_entry_next_source),
+    .entry_rewrite         (hold_entry_rewrite),
     .entry_zero            (hold_entry_zero),
     .lane_open             (lane_open),
     .side_free             (side_used < 4'(SIDE_DEPTH)),
-    .answer_free           (!answer_valid),
+    .answer_free           (answer_free),
     .dispatch_lane_valid   (hold_lane_valid),
+    .dispatch_lane         (hold_lane),
     .dispatch_answer_valid (hold_answer_valid),
     .dispatch_retry        (hold_retry),
     .dispatch_reserve      (hold_reserve),
@@ -254,6 +269,7 @@ module amu_top
     .dispatch_op           (hold_op),
     .dispatch_wide         (hold_wide),
     .dispatch_source       (hold_source),
+    .dispatch_select       (hold_select),
     .dispatch_tag          (hold_tag),
     .dispatch_data         (hold_data),
     .dispatch_be           (hold_be),
@@ -274,12 +290,17 @@ module amu_top
     .spine_reset      (spine_reset),
     .increment_valid  (increment_valid),
     .increment_source (increment_source),
+    .late_select      (hold_select),
     .decrement_valid  (decrement_valid),
     .decrement_source (band_source),
-    .lookup_source    ({hold_entry_source, beat_source}),
+    .lookup_valid     ({hold_entry_valid, beat_valid}),
+    .lookup_select    ({hold_entry_select, beat_select}),
+    .lookup_next_source ({hold_entry_next_source, req_source}),
+    .lookup_rewrite   ({hold_entry_rewrite, (BANKS*BANKS)'(0)}),
     .lookup_zero      ({hold_entry_zero, beat_zero}),
     .read_source      (count_source),
-    .read_count       (count_value)
+    .read_count       (count_value),
+    .read_pending     (count_pending)
   );
 
   amu_spine_answer u_answer (
@@ -293,10 +314,12 @@ module amu_top
     .op             (hold_op),
     .address        (hold_sector[3:0]),
     .count_source   (hold_data[SOURCE_BITS-1:0]),
+    .free           (answer_free),
     .hold_occupancy (hold_occupancy),
     .side_used      (side_used),
     .read_source    (count_source),
     .read_count     (count_value),
+    .read_pending   (count_pending),
     .answer_valid   (answer_valid),
     .answer_lane    (answer_lane),
     .answer_source  (answer_source),
@@ -327,7 +350,7 @@ module amu_top
       .beat_count      (beat_counted[bank]),
       .beat_inv        (beat_message[bank]),
       .beat_inv_l1     (beat_l1[bank*SOURCE_BITS +: SOURCE_BITS]),
-      .hold_valid      (hold_lane_valid && (hold_bank == BANK_BITS'(bank))),
+      .hold_valid      (hold_lane[bank]),
       .hold_sector     (hold_sector),
       .hold_op         (hold_op),
       .hold_wide       (hold_wide),
@@ -338,6 +361,7 @@ module amu_top
       .hold_count      (hold_counted),
       .hold_inv        (hold_reserve),
       .hold_inv_l1     (hold_l1),
+      .hold_pending    (hold_lane_pending[bank]),
       .credit_return   (credit_return[bank]),
       .response_credit (response_credit[bank]),
       .occupancy       (lane_occupancy[bank*2 +: 2]),

@@ -13,12 +13,14 @@ module amu_spine_answer
   input  logic [OP_BITS-1:0]          op,
   input  logic [3:0]                  address,
   input  logic [SOURCE_BITS-1:0]      count_source,
+  output logic                        free,
 
   // register contents
   input  logic [3:0]                  hold_occupancy,
   input  logic [3:0]                  side_used,
   output logic [SOURCE_BITS-1:0]      read_source,
   input  logic [COUNT_BITS-1:0]       read_count,
+  input  logic [$clog2(BANKS+2)-1:0] read_pending,
 
   output logic                        answer_valid,
   output logic [$clog2(BANKS)-1:0]    answer_lane,
@@ -29,59 +31,87 @@ module amu_spine_answer
   input  logic                        pop
 );
 
-  logic                        is_read;
-  logic                        is_count;
-  logic [BANK_STATUS_BITS-1:0] status;
-  logic [31:0]                 value;
-  logic                        answer_count;
+  logic                        loaded;
+  logic                        first_cycle;
+  logic                        answer_retry;
+  logic [OP_BITS-1:0]          answer_op;
+  logic [3:0]                  answer_address;
+  logic [3:0]                  answer_occupancy;
+  logic [3:0]                  answer_side_used;
   logic [SOURCE_BITS-1:0]      answer_count_source;
-  logic [31:0]                 answer_value;
+  logic [COUNT_BITS-1:0]       answer_count;
+  logic [$clog2(BANKS+2)-1:0]  answer_pending;
+  logic                        is_read;
+  logic                        is_status;
+  logic                        is_count;
 
-  assign is_read = op == OP_CFG_READ;
-  assign is_count = !retry && is_read && (address == SPINE_REG_COUNT);
-
-  // STATUS leaves out the config request's own hold entry
-  always_comb begin
-    status = STATUS_ERROR;
-    value = '0;
-    if (retry) begin
-      status = STATUS_RETRY;
-    end else if (is_read && (address == SPINE_REG_STATUS)) begin
-      status = STATUS_OK;
-      value[3:0] = hold_occupancy - 4'd1;
-      value[11:8] = side_used;
-    end else if (is_count) begin
-      status = STATUS_OK;
-    end
-  end
-
+  // The request is stored as dispatched and decoded behind the registers, because the load
+  // comes late in the cycle from the hold buffer's selection.
   always_ff @(posedge clk) begin
     if (spine_reset) begin
-      answer_valid <= 1'b0;
-    end else if (load) begin
-      answer_valid <= 1'b1;
-    end else if (pop) begin
-      answer_valid <= 1'b0;
+      loaded <= 1'b0;
+      first_cycle <= 1'b0;
+    end else begin
+      first_cycle <= load;
+      if (load) begin
+        loaded <= 1'b1;
+      end else if (pop) begin
+        loaded <= 1'b0;
+      end
     end
   end
+
+  assign free = !loaded;
 
   always_ff @(posedge clk) begin
     if (load) begin
       answer_lane <= lane;
       answer_source <= source;
       answer_tag <= tag;
-      answer_status <= status;
-      answer_value <= value;
-      answer_count <= is_count;
+      answer_retry <= retry;
+      answer_op <= op;
+      answer_address <= address;
+      answer_occupancy <= hold_occupancy - 4'd1;
+      answer_side_used <= side_used;
       answer_count_source <= count_source;
     end
   end
 
-  // COUNT is read behind the register to keep the counter lookup off the hold buffer's path.
-  // It returns the count as it stands when the answer enters the egress register.
+  // COUNT is looked up by the registered source, so it is offered from the second cycle after the
+  // load. The lookup is repeated while the answer waits, and gives the count (counter plus pending
+  // increments, added behind the registers) of the cycle before the egress register takes it.
   assign read_source = answer_count_source;
-  assign answer_data = answer_count ? 32'(read_count) : answer_value;
 
-  answer_loaded_when_empty : assert property (@(posedge clk) disable iff (spine_reset) !load || !answer_valid);
+  always_ff @(posedge clk) begin
+    if (loaded) begin
+      answer_count <= read_count;
+      answer_pending <= read_pending;
+    end
+  end
+
+  // register decode; STATUS leaves out the config request's own hold entry
+  assign is_read = !answer_retry && (answer_op == OP_CFG_READ);
+  assign is_status = is_read && (answer_address == SPINE_REG_STATUS);
+  assign is_count = is_read && (answer_address == SPINE_REG_COUNT);
+
+  assign answer_valid = loaded && !(is_count && first_cycle);
+
+  always_comb begin
+    answer_status = STATUS_ERROR;
+    answer_data = '0;
+    if (answer_retry) begin
+      answer_status = STATUS_RETRY;
+    end else if (is_status) begin
+      answer_status = STATUS_OK;
+      answer_data[3:0] = answer_occupancy;
+      answer_data[11:8] = answer_side_used;
+    end else if (is_count) begin
+      answer_status = STATUS_OK;
+      answer_data[COUNT_BITS-1:0] = answer_count + COUNT_BITS'(answer_pending);
+    end
+  end
+
+  answer_loaded_when_free : assert property (@(posedge clk) disable iff (spine_reset) !load || free);
+  answer_popped_when_valid : assert property (@(posedge clk) disable iff (spine_reset) !pop || answer_valid);
 
 endmodule

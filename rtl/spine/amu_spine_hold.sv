@@ -1,6 +1,8 @@
 module amu_spine_hold
   import amu_pkg::*;
-(
+#(
+  localparam int SELECT_BITS = 2 * (1 << (SOURCE_BITS / 2))
+) (
   input  logic                              clk,
   input  logic                              spine_reset,
   input  logic                              scan_en,
@@ -12,6 +14,7 @@ module amu_spine_hold
   input  logic [BANKS*OP_BITS-1:0]          beat_op,
   input  logic [BANKS-1:0]                  beat_wide,
   input  logic [BANKS*SOURCE_BITS-1:0]      beat_source,
+  input  logic [BANKS*SELECT_BITS-1:0]      beat_select,
   input  logic [BANKS*TAG_BITS-1:0]         beat_tag,
   input  logic [BANKS*DATA_BITS-1:0]        beat_data,
   input  logic [BANKS*BE_BITS-1:0]          beat_be,
@@ -24,7 +27,10 @@ module amu_spine_hold
   output logic [BANKS*HOLD_DEPTH-1:0]       beat_match,
 
   // dispatch conditions
-  output logic [HOLD_DEPTH*SOURCE_BITS-1:0] entry_source,
+  output logic [HOLD_DEPTH-1:0]             entry_valid,
+  output logic [HOLD_DEPTH*SELECT_BITS-1:0] entry_select,
+  output logic [HOLD_DEPTH*SOURCE_BITS-1:0] entry_next_source,
+  output logic [HOLD_DEPTH*BANKS-1:0]       entry_rewrite,
   input  logic [HOLD_DEPTH-1:0]             entry_zero,
   input  logic [BANKS-1:0]                  lane_open,
   input  logic                              side_free,
@@ -32,6 +38,7 @@ module amu_spine_hold
 
   // one entry leaves per cycle
   output logic                              dispatch_lane_valid,
+  output logic [BANKS-1:0]                  dispatch_lane,
   output logic                              dispatch_answer_valid,
   output logic                              dispatch_retry,
   output logic                              dispatch_reserve,
@@ -41,6 +48,7 @@ module amu_spine_hold
   output logic [OP_BITS-1:0]                dispatch_op,
   output logic                              dispatch_wide,
   output logic [SOURCE_BITS-1:0]            dispatch_source,
+  output logic [SELECT_BITS-1:0]            dispatch_select,
   output logic [TAG_BITS-1:0]               dispatch_tag,
   output logic [DATA_BITS-1:0]              dispatch_data,
   output logic [BE_BITS-1:0]                dispatch_be,
@@ -54,7 +62,8 @@ module amu_spine_hold
   localparam int BANK_BITS = $clog2(BANKS);
 
   // entry word fields
-  localparam int DATA_AT = 0;
+  localparam int SELECT_AT = 0;
+  localparam int DATA_AT = SELECT_AT + SELECT_BITS;
   localparam int BE_AT = DATA_AT + DATA_BITS;
   localparam int L1_AT = BE_AT + BE_BITS;
   localparam int TAG_AT = L1_AT + SOURCE_BITS;
@@ -71,6 +80,7 @@ module amu_spine_hold
   localparam int WORD_BITS = BANK_AT + BANK_BITS;
 
   logic [HOLD_DEPTH-1:0]                  valid;
+  logic [HOLD_DEPTH-1:0]                  valid_mirror;
   logic [HOLD_DEPTH-1:0]                  next_valid;
   logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0]  depend;
   logic [HOLD_DEPTH-1:0][HOLD_DEPTH-1:0]  next_depend;
@@ -89,6 +99,7 @@ module amu_spine_hold
   logic [HOLD_DEPTH-1:0]                  entry_spine_config;
 
   logic [BANKS-1:0][HOLD_DEPTH-1:0]       pick;
+  logic [BANKS-1:0][HOLD_DEPTH-1:0]       data_pick;
   logic [BANKS-1:0]                       pick_found;
   logic [HOLD_DEPTH-1:0][BANKS-1:0]       write_select;
   logic [HOLD_DEPTH-1:0]                  write_entry;
@@ -101,12 +112,12 @@ module amu_spine_hold
   logic [HOLD_DEPTH-1:0]                  waiting_done;
   logic [HOLD_DEPTH-1:0]                  wants_answer;
   logic [HOLD_DEPTH-1:0]                  lane_ok;
+  logic [HOLD_DEPTH-1:0][BANKS-1:0]       lane_target;
+  logic [HOLD_DEPTH-1:0]                  entry_retry;
+  logic [HOLD_DEPTH-1:0]                  entry_reserve;
   logic [HOLD_DEPTH-1:0]                  eligible;
   logic [HOLD_DEPTH-1:0]                  selected;
   logic [WORD_BITS-1:0]                   dispatch_word;
-  logic                                   dispatch_any;
-  logic                                   dispatch_message;
-  logic                                   dispatch_spine_config;
   logic                                   order_broken;
 
   // entry words
@@ -125,7 +136,8 @@ module amu_spine_hold
       beat_tag[lane*TAG_BITS +: TAG_BITS],
       beat_l1[lane*SOURCE_BITS +: SOURCE_BITS],
       beat_be[lane*BE_BITS +: BE_BITS],
-      beat_data[lane*DATA_BITS +: DATA_BITS]
+      beat_data[lane*DATA_BITS +: DATA_BITS],
+      beat_select[lane*SELECT_BITS +: SELECT_BITS]
     };
   end
 
@@ -137,7 +149,7 @@ module amu_spine_hold
     always_comb begin
       write_word = '0;
       for (int lane = 0; lane < BANKS; lane++) begin
-        write_word = write_word | ({WORD_BITS{pick[lane][entry]}} & insert_word[lane]);
+        write_word = write_word | ({WORD_BITS{data_pick[lane][entry]}} & insert_word[lane]);
       end
     end
 
@@ -153,6 +165,8 @@ module amu_spine_hold
     end
 
     assign entry_word[entry] = stored;
+    assign entry_next_source[entry*SOURCE_BITS +: SOURCE_BITS] = stored[SOURCE_AT +: SOURCE_BITS];
+    assign entry_rewrite[entry*BANKS +: BANKS] = write_select[entry];
   end
 
   always_comb begin
@@ -164,7 +178,7 @@ module amu_spine_hold
       entry_message[entry] = entry_word[entry][MESSAGE_AT];
       entry_config[entry] = entry_word[entry][CONFIG_AT];
       entry_spine_config[entry] = entry_word[entry][SPINE_CONFIG_AT];
-      entry_source[entry*SOURCE_BITS +: SOURCE_BITS] = entry_word[entry][SOURCE_AT +: SOURCE_BITS];
+      entry_select[entry*SELECT_BITS +: SELECT_BITS] = entry_word[entry][SELECT_AT +: SELECT_BITS];
     end
   end
 
@@ -182,18 +196,28 @@ module amu_spine_hold
   end
 
   // Lane k takes the k-th free entry. The port admits a beat only when four entries will be free at its dispatch.
-  always_comb begin
+  function automatic logic [BANKS-1:0][HOLD_DEPTH-1:0] free_entries(input logic [HOLD_DEPTH-1:0] taken);
     logic [HOLD_DEPTH-1:0] free;
-    free = ~valid;
+    free = ~taken;
     for (int lane = 0; lane < BANKS; lane++) begin
-      pick[lane] = '0;
+      free_entries[lane] = '0;
       for (int entry = HOLD_DEPTH - 1; entry >= 0; entry--) begin
         if (free[entry]) begin
-          pick[lane] = HOLD_DEPTH'(1) << entry;
+          free_entries[lane] = HOLD_DEPTH'(1) << entry;
         end
       end
+      free = free & ~free_entries[lane];
+    end
+  endfunction
+
+  // The entry words are steered by picks made from a mirror of valid, because each pick selects
+  // a whole word. The picks from valid itself then drive only the clock gates and order matrices.
+  assign pick = free_entries(valid);
+  assign data_pick = free_entries(valid_mirror);
+
+  always_comb begin
+    for (int lane = 0; lane < BANKS; lane++) begin
       pick_found[lane] = |pick[lane];
-      free = free & ~pick[lane];
     end
   end
 
@@ -223,6 +247,8 @@ module amu_spine_hold
     end
   end
 
+  assign entry_valid = valid;
+
   // dispatch conditions
   always_comb begin
     for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
@@ -231,6 +257,18 @@ module amu_spine_hold
       wants_answer[entry] = entry_spine_config[entry] || (entry_message[entry] && !side_free);
       lane_ok[entry] = lane_open[entry_bank[entry]];
       eligible[entry] = waiting_done[entry] && (wants_answer[entry] ? answer_free : lane_ok[entry]);
+    end
+  end
+
+  // Where an entry goes is known before the selection, so the dispatch outputs are ORs of the
+  // selected entry's flags rather than decodes of the dispatched word.
+  always_comb begin
+    for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
+      for (int lane = 0; lane < BANKS; lane++) begin
+        lane_target[entry][lane] = !wants_answer[entry] && (entry_bank[entry] == BANK_BITS'(lane));
+      end
+      entry_retry[entry] = !entry_spine_config[entry] && entry_message[entry] && !side_free;
+      entry_reserve[entry] = !wants_answer[entry] && entry_message[entry];
     end
   end
 
@@ -255,10 +293,9 @@ module amu_spine_hold
 
   assign dispatch_bank = dispatch_word[BANK_AT +: BANK_BITS];
   assign dispatch_source = dispatch_word[SOURCE_AT +: SOURCE_BITS];
+  assign dispatch_select = dispatch_word[SELECT_AT +: SELECT_BITS];
   assign dispatch_sector = dispatch_word[SECTOR_AT +: SECTOR_BITS];
   assign dispatch_counted = dispatch_word[COUNTED_AT];
-  assign dispatch_message = dispatch_word[MESSAGE_AT];
-  assign dispatch_spine_config = dispatch_word[SPINE_CONFIG_AT];
   assign dispatch_op = dispatch_word[OP_AT +: OP_BITS];
   assign dispatch_wide = dispatch_word[WIDE_AT];
   assign dispatch_tag = dispatch_word[TAG_AT +: TAG_BITS];
@@ -266,11 +303,20 @@ module amu_spine_hold
   assign dispatch_be = dispatch_word[BE_AT +: BE_BITS];
   assign dispatch_data = dispatch_word[DATA_AT +: DATA_BITS];
 
-  assign dispatch_any = |selected;
-  assign dispatch_retry = dispatch_any && !dispatch_spine_config && dispatch_message && !side_free;
-  assign dispatch_answer_valid = dispatch_any && (dispatch_spine_config || dispatch_retry);
-  assign dispatch_lane_valid = dispatch_any && !dispatch_answer_valid;
-  assign dispatch_reserve = dispatch_lane_valid && dispatch_message;
+  always_comb begin
+    dispatch_lane = '0;
+    dispatch_answer_valid = 1'b0;
+    dispatch_retry = 1'b0;
+    dispatch_reserve = 1'b0;
+    for (int entry = 0; entry < HOLD_DEPTH; entry++) begin
+      dispatch_lane = dispatch_lane | ({BANKS{selected[entry]}} & lane_target[entry]);
+      dispatch_answer_valid = dispatch_answer_valid || (selected[entry] && wants_answer[entry]);
+      dispatch_retry = dispatch_retry || (selected[entry] && entry_retry[entry]);
+      dispatch_reserve = dispatch_reserve || (selected[entry] && entry_reserve[entry]);
+    end
+  end
+
+  assign dispatch_lane_valid = |dispatch_lane;
 
   // next state
   always_comb begin
@@ -305,10 +351,12 @@ module amu_spine_hold
   always_ff @(posedge clk) begin
     if (spine_reset) begin
       valid <= '0;
+      valid_mirror <= '0;
       depend <= '0;
       older <= '0;
     end else begin
       valid <= next_valid;
+      valid_mirror <= next_valid;
       depend <= next_depend;
       older <= next_older;
     end
@@ -354,6 +402,8 @@ module amu_spine_hold
   end
 
   held_entries_leave_in_order : assert property (@(posedge clk) disable iff (spine_reset) !order_broken);
+
+  valid_mirrored : assert property (@(posedge clk) disable iff (spine_reset) valid_mirror == valid);
 
   held_lane_finds_entry : assert property (@(posedge clk) disable iff (spine_reset) (insert_valid & ~pick_found) == '0);
 

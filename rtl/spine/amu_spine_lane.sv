@@ -32,6 +32,7 @@ module amu_spine_lane
   input  logic                   hold_count,
   input  logic                   hold_inv,
   input  logic [SOURCE_BITS-1:0] hold_inv_l1,
+  input  logic                   hold_pending,
 
   input  logic                   credit_return,
   input  logic                   response_credit,
@@ -68,6 +69,8 @@ module amu_spine_lane
   logic                         first_slot;
   logic [DEPTH-1:0]             write_hold;
   logic [DEPTH-1:0]             write_beat;
+  logic [DEPTH-1:0]             slot_free;
+  logic [DEPTH-1:0]             slot_clock;
   logic                         band_valid;
   logic [WORD_BITS-1:0]         band_word;
   logic                         band_credit;
@@ -92,13 +95,23 @@ module amu_spine_lane
     end
   end
 
+  // Free slots (the draining head included) are clocked while the hold buffer has an entry for
+  // this lane or a beat is queued, to keep the hold selection off the clock gates. A slot so
+  // clocked but not written takes a word of no meaning, which is harmless while it is free.
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      slot_free[slot] = (count == '0) || ((count == 2'd1) && (head != 1'(slot))) || (drain_queue && (head == 1'(slot)));
+      slot_clock[slot] = slot_free[slot] && (hold_pending || beat_queued);
+    end
+  end
+
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic                 entry_clock;
     logic [WORD_BITS-1:0] stored;
 
     amu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_hold[slot] || write_beat[slot]),
+      .enable    (slot_clock[slot]),
       .scan_en   (scan_en),
       .gated_clk (entry_clock)
     );
@@ -179,6 +192,10 @@ module amu_spine_lane
   assign breq_valid = out_valid;
   assign brsp_credit = out_credit;
   assign {breq_sector, breq_op, breq_wide, breq_source, breq_tag, breq_count, breq_inv, breq_inv_l1, breq_be, breq_data} = out_word;
+
+  // writes go to free, clocked slots
+  slot_written_when_clocked : assert property (@(posedge clk) disable iff (spine_reset)
+    ((write_hold | write_beat) & ~slot_clock) == '0);
 
   // occupancy and credit range
   lane_never_overflows : assert property (@(posedge clk) disable iff (spine_reset)

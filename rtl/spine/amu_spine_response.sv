@@ -66,8 +66,12 @@ module amu_spine_response
   logic [COUNT_WIDTH-1:0]            count;
   wire  [DEPTH-1:0][ENTRY_BITS-1:0]  entry_word;
   logic [ENTRY_BITS-1:0]             head_word;
+  logic [COUNT_WIDTH-1:0]            count_kept;
+  logic [COUNT_WIDTH-1:0]            count_popped;
+  logic                              parked;
   logic [COUNT_WIDTH-1:0]            credit_owed;
-  logic [COUNT_WIDTH:0]              credit_total;
+  logic [COUNT_WIDTH-1:0]            owed_kept;
+  logic [COUNT_WIDTH-1:0]            owed_popped;
 
   // trunk registers of the far pair
   wire [TRUNK_STAGES:0]                chain_valid;
@@ -152,6 +156,10 @@ module amu_spine_response
     assign entry_word[entry] = stored;
   end
 
+  // pop follows rsp_ready, so it selects between values prepared for either case
+  assign count_kept = count + COUNT_WIDTH'(write);
+  assign count_popped = count - COUNT_WIDTH'(!write);
+
   always_ff @(posedge clk) begin
     if (spine_reset) begin
       write_pointer <= '0;
@@ -164,7 +172,7 @@ module amu_spine_response
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + COUNT_WIDTH'(write) - COUNT_WIDTH'(pop);
+      count <= pop ? count_popped : count_kept;
     end
   end
 
@@ -178,15 +186,18 @@ module amu_spine_response
   assign head_valid = count != '0;
   assign {head_status, head_source, head_tag, head_data} = head_word;
 
-  // A response parked in the side buffer returns its credit at once.
-  assign credit_total = (COUNT_WIDTH + 1)'(credit_owed) + (COUNT_WIDTH + 1)'(pop) + (COUNT_WIDTH + 1)'(band_valid && band_inv);
-  assign response_credit = credit_total != '0;
+  // A response parked in the side buffer returns its credit at once. One credit goes back per
+  // cycle, and credits that meet in a cycle are owed.
+  assign parked = band_valid && band_inv;
+  assign response_credit = pop || parked || (credit_owed != '0);
+  assign owed_popped = credit_owed + COUNT_WIDTH'(parked);
+  assign owed_kept = (parked || (credit_owed == '0)) ? credit_owed : credit_owed - 1'b1;
 
   always_ff @(posedge clk) begin
     if (spine_reset) begin
       credit_owed <= '0;
     end else begin
-      credit_owed <= COUNT_WIDTH'(credit_total - (COUNT_WIDTH + 1)'(response_credit));
+      credit_owed <= pop ? owed_popped : owed_kept;
     end
   end
 

@@ -75,6 +75,7 @@ module amu_spine_side
   logic [SLOTS-1:0]                   slot_valid;
   logic [SLOTS-1:0][SOURCE_BITS-1:0]  slot_l1;
 
+  logic [BANKS-1:0][DEPTH-1:0]        free_rank;
   logic [BANKS-1:0][DEPTH-1:0]        pick;
   logic [DEPTH-1:0][BANKS-1:0]        allocate_select;
   logic [DEPTH-1:0]                   allocate;
@@ -82,6 +83,13 @@ module amu_spine_side
   logic [DEPTH-1:0]                   leaving;
   logic [2:0]                         reserved;
   logic [2:0]                         released;
+  logic [2:0]                         candidates;
+  logic [2:0]                         beat_reserved;
+  logic [3:0]                         used_left;
+  logic [3:0]                         used_kept;
+  logic [3:0]                         used_taken;
+  logic [3:0]                         used_beat;
+  logic [3:0]                         used_more;
   logic [3:0]                         occupied;
   logic [3:0]                         arriving;
 
@@ -175,20 +183,26 @@ module amu_spine_side
   assign inv_l1 = slot_l1;
 
   // Arrivals take free entries in bank order. Their reservations guarantee enough of them.
+  // The first free entries are ranked from the state alone, and each arrival takes the rank
+  // given by the arrivals of lower banks, so the two are found side by side.
   always_comb begin
-    logic [DEPTH-1:0] remaining;
-    remaining = free;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      pick[bank] = '0;
-      for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-        if (remaining[entry]) begin
-          pick[bank] = DEPTH'(1) << entry;
+    for (int rank = 0; rank < BANKS; rank++) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        logic [3:0] free_below;
+        free_below = '0;
+        for (int lower = 0; lower < entry; lower++) begin
+          free_below = free_below + 4'(free[lower]);
         end
+        free_rank[rank][entry] = free[entry] && (free_below == 4'(rank));
       end
-      if (!band_valid[bank]) begin
-        pick[bank] = '0;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [2:0] lower_arrivals;
+      lower_arrivals = '0;
+      for (int lower = 0; lower < bank; lower++) begin
+        lower_arrivals = lower_arrivals + 3'(band_valid[lower]);
       end
-      remaining = remaining & ~pick[bank];
+      pick[bank] = band_valid[bank] ? free_rank[lower_arrivals] : '0;
     end
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -332,11 +346,13 @@ module amu_spine_side
   always_comb begin
     reserved = 3'(hold_reserve);
     released = '0;
+    candidates = '0;
     occupied = '0;
     arriving = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       reserved = reserved + 3'(beat_reserve[bank]);
       released = released + 3'(candidate_pop[bank] && candidate_valid[bank]);
+      candidates = candidates + 3'(candidate_valid[bank]);
       arriving = arriving + 4'(band_valid[bank]);
     end
     for (int entry = 0; entry < DEPTH; entry++) begin
@@ -344,13 +360,32 @@ module amu_spine_side
     end
   end
 
+  // The egress takes every candidate or none, as rsp_ready decides late in the cycle, and the
+  // hold buffer's reservation comes with its selection. Both are applied last, to sums prepared
+  // for each case.
+  always_comb begin
+    beat_reserved = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      beat_reserved = beat_reserved + 3'(beat_reserve[bank]);
+    end
+  end
+
+  assign used_left = used - 4'(candidates);
+  assign used_kept = used + 4'(beat_reserved);
+  assign used_taken = used_left + 4'(beat_reserved);
+  assign used_beat = (candidate_pop != '0) ? used_taken : used_kept;
+  assign used_more = (candidate_pop != '0) ? used_taken + 4'd1 : used_kept + 4'd1;
+
   always_ff @(posedge clk) begin
     if (spine_reset) begin
       used <= '0;
     end else begin
-      used <= used + 4'(reserved) - 4'(released);
+      used <= hold_reserve ? used_more : used_beat;
     end
   end
+
+  candidates_taken_together : assert property (@(posedge clk) disable iff (spine_reset)
+    (candidate_pop == '0) || (candidate_pop == candidate_valid));
 
   // reservation range
   side_entry_found : assert property (@(posedge clk) disable iff (spine_reset) (occupied + arriving) <= 4'(DEPTH));
