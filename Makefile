@@ -7,7 +7,7 @@ BUILD ?= build
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
 
 .PHONY: help test ci signoff
 
