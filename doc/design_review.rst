@@ -7,11 +7,12 @@ in it and worked from the requirements and the architecture alone. They worked
 concrete cases through it and reported only faults they could show. Each fault
 below is stated with its failing case and the fix now in the design. Runs of the
 testbench are named by their plusarg, and flow runs by the step that covers
-them.
+them. The protocol models run with ``make model``, outside CI. Where a cover is
+partial or missing, the table says so.
 
 .. list-table:: First review
    :header-rows: 1
-   :widths: 4 34 9 35 18
+   :widths: 4 32 9 32 23
 
    * - No.
      - Failing case
@@ -29,7 +30,9 @@ them.
        with the later requests of its source, while other sources pass. It is
        counted only when it leaves the hold, and its check includes the
        same-beat requests of its source, which are older by the port rule.
-     - ``+test=scopes``
+     - ``+test=scopes`` (releases of every scope, a release in one beat with a
+       write of its source, other sources passing), ``+test=contention``
+       (a count above 128), the spine model
    * - 2
      - A one-cycle ``rst_n`` pulse in mid-traffic. Bank 0 enters reset two
        cycles after the spine and in between frees a request-buffer entry and
@@ -38,11 +41,14 @@ them.
        next release for ever.
      - serious
      - ``rst_n`` is registered in the spine and stretched to 16 cycles after
-       it rises. Credit counters, request counters, inbound band registers and
-       the hold and side buffers stay in reset until the stretch ends, the
-       banks are reset through a pipeline off the stretched reset, and
-       ``req_ready`` stays low until every bank is out of reset.
-     - ``+test=reset``
+       it rises. The banks enter reset with the spine. Credit counters,
+       request counters, inbound band registers and the hold and side buffers
+       stay in reset until the stretch ends, the banks leave reset through a
+       pipeline off the stretched reset, and ``req_ready`` stays low until
+       every bank is out of reset.
+     - ``+test=reset`` (one-cycle pulse in mid-traffic, a release of a source
+       whose writes were cancelled, every credit used again, a beat in the
+       first ready cycle)
    * - 3
      - An L1 holds ``inv_ready`` low while it flushes. The response of its
        second acquire waits for ``inv_ready`` and, being oldest, blocks the
@@ -50,10 +56,12 @@ them.
        the slice deadlocks.
      - serious
      - A response that waits for its message parks in the side buffer and
-       other responses pass it. Acquires no longer wait in the hold buffer for
-       a side-buffer entry (second review, case 2). A message request that
-       finds no free entry is answered with RETRY.
-     - ``+test=backpressure``
+       other responses pass it. A message request never waits for a
+       side-buffer entry. It reserves one at dispatch, or, when it is held and
+       finds all eight taken as it leaves the hold buffer, it is answered with
+       RETRY (second review, case 2).
+     - ``+test=backpressure`` (flush writes answered while ``inv_ready`` is
+       low), the spine model
    * - 4
      - A remote-scoped store-release after a write to another bank is not
        held, since only device and system scope were, and no invalidation
@@ -64,15 +72,17 @@ them.
      - Every release wider than workgroup scope is held, remote scope
        included. After a remote release is performed, one message goes to
        ``req_owner``.
-     - ``+test=scopes``
+     - ``+test=scopes`` (remote release held, its message after the source's
+       write, the owner reading new data), the spine model
    * - 5
      - Two ADDs to sector S pass the hazard check while S is only buffered,
        not in flight. The second reads S before the first writes it, and both
        return the same old value.
      - serious
-     - Each arriving request is compared with the sector of every buffered
-       and in-flight request and chained behind the youngest match.
-     - ``+test=atomics``, ``+test=hotspot``, ``+test=random``
+     - Each arriving request is compared with the youngest buffered or
+       in-flight request of every chain and linked behind a match.
+     - ``+test=atomics``, ``+test=workload``, ``+test=random`` and
+       ``+test=random +seed=2``, the bank model
    * - 6
      - Forwarding keyed to the ALU stage. A second same-sector atomic issued
        four cycles after the first takes an unrelated atomic's result as its
@@ -81,7 +91,9 @@ them.
      - Only an atomic whose same-sector predecessor is an atomic issued in the
        previous cycle is forwarded, from the ALU result register. Every other
        same-sector request waits for the predecessor's write.
-     - ``+test=hotspot``
+     - ``+test=atomics`` (an unrelated atomic between two to one sector, a
+       forwarded chain at one per cycle and an unforwarded one at one per
+       three), the bank model
    * - 7
      - At ``ALU_LANES`` = 4 the ALU takes two cycles. Atomics take 12 cycles,
        14 at the farthest bank against a limit of 13, and reads must avoid the
@@ -90,22 +102,28 @@ them.
      - serious
      - An atomic returns its read value, so the ALU is off the response path.
        The upper half of the sector runs one cycle behind the lower half
-       through read, ALU and write. Atomics take 11 cycles, 13 at banks 2 and
-       3.
-     - ``+test=latency`` and ``+test=workload``, both with ``ALU_LANES`` = 4
+       through read, ALU and write. Every bank request takes 11 cycles, 13 at
+       banks 2 and 3.
+     - Missing. The testbench runs at ``ALU_LANES`` = 8 only, and the bank
+       model leaves four lanes out. Synthesis at four lanes gives the size
+       only.
    * - 8
      - With two request slots, reads spread over the four banks reach only 0.5
        per bank per cycle, against one.
      - serious
      - Four lanes, one per bank, on the request and response ports, each port
        one handshake. About 1,290 input and 1,080 output pins.
-     - ``+test=reads``
+     - ``+test=reads`` (one read per bank per cycle)
    * - 9
      - With one invalidation per cycle, acquire atomics from many sources
        reach only one per cycle, and the far bank's invalidation adds a cycle.
      - moderate
-     - Two message slots per beat, offered from the spine band register.
-     - ``+test=scopes``, ``+test=latency``
+     - Two message slots per beat. The message is loaded into the
+       invalidation register at the same edge as the response enters the
+       spine band register.
+     - ``+test=scopes`` and ``+test=backpressure`` (both slots used),
+       ``+test=latency`` (an acquire and a remote release keep 10 and 12
+       cycles)
    * - 10
      - Band B at 30 um must carry the 1,228 wires of banks 2 and 3 across its
        west end on M4 and M6, which give 1,093 tracks at full use.
@@ -113,93 +131,150 @@ them.
      - Bands are sized from their wire count, band B to 48 um at 70% use. The
        lanes of banks 0 and 1 cross bank 1 on M7 into band A, and M3 stays free
        in the trunk.
-     - Floorplan check script, ``amu_top`` placement (routing overflow)
+     - Partial. ``amu_top`` placement builds band B at 48 um. Congestion in
+       band B is not checked until the top is routed.
    * - 11
      - The notch was 165 x 70 um, 0.45 of the width by 0.23 of the height,
        against about a third by a third.
      - serious
-     - The notch is 125 x 130 um. The east pair sits below it, and the strip
-       beside it joins the trunk. The outline is about 370 x 390 um.
-     - Floorplan check script
+     - The notch is about 125 x 130 um. The east pair sits below it, and the
+       strip beside it joins the trunk. The outline is about 370 x 390 um.
+     - ``amu_top`` placement, whose floorplan makes the notch a third of the
+       width and of the height
    * - 12
      - A bank outline of 165 x 100 um is 55 to 57% utilized with 22,000 cells
        and their scan flops, above 54%.
      - moderate
      - The first outline is 165 x 105 um, and the outline is fixed at RTL
        freeze from the measured cell area.
-     - ``amu_bank`` placement at RTL freeze, floorplan check script
+     - ``amu_bank`` placement, the floorplan check (``make check-floorplan``,
+       utilization)
    * - 13
      - The spine's listed registers add up to about 10,500 flip-flops, 70% of
        its 15,000-cell estimate before any logic.
      - moderate
      - Two-entry ingress queues per lane, and trunk stages counted from wire
-       lengths. The spine is re-estimated from its register list at the first
-       synthesis and its planned size corrected from the count, neither padded
-       nor cut. With the queue depths now fixed the list comes to about 24,800
-       flip-flops.
-     - Synthesis (spine cell count, sign-off size check)
+       lengths. The spine is re-estimated from its register list, which comes
+       to about 25,000 registers with the 10-entry response queues that the
+       credit loop needs. The first synthesis gave 67,481 cells, so the
+       estimate did not hold and the spine misses the 30,000-cell limit of
+       ``amu_top``. This is open.
+     - Synthesis. The sign-off size check of ``amu_top`` fails.
 
 The changes that followed were reviewed in the same way and gave six more
 cases.
 
 .. list-table:: Second review
    :header-rows: 1
-   :widths: 4 40 38 18
+   :widths: 4 32 9 32 23
 
    * - No.
-     - Case
+     - Failing case
+     - Severity
      - Fix
      - Covered by
    * - 1
      - Source A's release to sector S is held. A later request of source B to
        S is not held, because only A's later requests waited, so B's request
        is performed before the release it should follow.
+     - serious
      - A request also waits behind every held entry with the same bank and
        sector, whatever its source. Held entries leave in acceptance order per
        source and per sector.
-     - ``+test=review``, ``+test=random``
+     - ``+test=scopes`` (a request of another source to a held release's
+       sector), ``+test=random``, the spine model
    * - 2
      - With the side buffer full and ``inv_ready`` low, acquires wait in the
        hold buffer and the later requests of their sources wait behind them.
        The hold buffer fills and ``req_ready`` falls, which stops the flush
        writes and responses that the L1 needs before it takes the next
        message.
-     - A message request reserves a side-buffer entry when it is dispatched.
-       If none is free it is answered with RETRY and is neither performed nor
-       counted. Only a response with a reserved entry waits on ``inv_ready``,
-       in that entry.
-     - ``+test=backpressure``, ``+test=review``
+     - serious
+     - A message request reserves a side-buffer entry when it is dispatched,
+       leaving one entry for the hold buffer. A held message request that
+       finds all eight taken as it leaves is answered with RETRY and is
+       neither performed nor counted. Only a response with a reserved entry
+       waits on ``inv_ready``, in that entry.
+     - ``+test=backpressure`` (12 of 20 acquires retried, held requests
+       performed or retried, flush writes answered), the spine model
    * - 3
      - An acquire's response and its message travel by different paths once
        they leave the block. The response can reach the L1 first, and the L1
        completes the acquire and reads lines that the message would have
        invalidated.
+     - serious
      - The response is offered only after its message has been taken, with
-       the INV bit set. The L1 must apply every message delivered to it before
-       it completes an acquire whose response has INV set, and ``inv_ready``
-       means taken by the network, not applied.
-     - ``+test=review``
+       the INV bit set. The L1 invalidates itself on the INV response of its
+       own device or system acquire before it completes it. For remote scope
+       the block guarantees only that the owner's message was taken.
+     - Partial. ``+test=scopes`` (messages delivered 50 cycles late) and
+       ``+test=backpressure`` check the block's side. The testbench's L1
+       completes an acquire when its applied messages match the INV responses
+       that name it, and the spine model checks waiting for a later message,
+       so no run exercises invalidation on the response.
    * - 4
      - A chain of forwarded atomics to one sector issues every cycle and takes
        every write slot, so an older write to another sector of the bank,
        ready apart from the macro port, never issues.
-     - After four forwarded issues in a row while an older request waits only
-       for the data-macro port, the bank issues no forwarded atomic until that
-       request has issued.
-     - ``+test=hotspot``
+     - serious
+     - A forwarding candidate issues ahead of older requests. After four
+       issues in a row that take a write slot without a read (forwarded
+       atomics or fills) while a dependency-ready request that needs a read
+       waits with a response credit, no such issue is made until that request
+       has issued.
+     - ``+test=contention`` (the lock holder's write among 63 spinning CAS
+       answered within 200 cycles), the bank model
    * - 5
      - A write counted only when sent to its bank waits uncounted in its lane
        queue for a credit. A release of the same source to another bank sees
        a count of zero and is performed before the write.
+     - serious
      - A counted request is counted when it leaves the beat register or the
        hold buffer towards its lane.
-     - ``+test=review``
+     - ``+test=scopes`` (a write to a bank out of credits and a release in one
+       beat), ``+test=contention`` (COUNT of a source whose writes wait for
+       credits), the spine model
    * - 6
      - At four ALU lanes the halves of consecutive atomics collide on the
        macros and the ALU, and a bank reaches only one atomic per three cycles.
-     - The lower half is read in cycle *t* and the upper half in *t* + 1, the
-       ALU works in *t* + 1 and *t* + 2, and the halves are written back in
-       *t* + 3 and *t* + 4. Atomics start at most every second cycle and
-       forwarded atomics are spaced two cycles apart, so a bank keeps one
-       atomic every two cycles.
-     - ``+test=workload`` with ``ALU_LANES`` = 4
+     - serious
+     - The lower half is read in cycle *i* + 1 and the upper half in *i* + 2,
+       the ALU works in *i* + 2 and *i* + 3, and the halves are written back
+       in *i* + 4 and *i* + 5. Writes and atomics issue at most every second
+       cycle and forwarded atomics are spaced two cycles apart, so a bank keeps
+       one atomic every two cycles.
+     - Missing, as for case 7 of the first review
+
+The protocol models, checked after the second review, found two more faults.
+
+.. list-table:: Found by the protocol models
+   :header-rows: 1
+   :widths: 4 32 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A fill takes a write slot without a read. Fills to four or more
+       sectors of a bank, one per cycle, keep every macro slot a write, and an
+       older read or read-modify-write of that bank waits as long as the
+       stream lasts.
+     - moderate
+     - Fills count toward the starvation bound together with forwarded
+       atomics (second review, case 4).
+     - Partial. The bank model checks the bound with fills counted, but it
+       issues the oldest request first. No testbench run streams fills
+       against a waiting read.
+   * - 2
+     - The network delivers an acquire's message after the response. The L1
+       has no message to apply, completes the acquire and reads a stale line,
+       although the message was taken before the response was offered.
+     - serious
+     - The L1 invalidates itself on the INV response of its own device or
+       system acquire. For remote scope, delivery to the owner and the
+       owner's part are left to the system.
+     - Partial. The spine model shows the fault with an unordered network.
+       No run checks invalidation on the response, as for case 3 of the
+       second review.

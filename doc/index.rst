@@ -14,4 +14,8 @@ releases by source and sends named L1 invalidations. It is built in ASAP7 at
   seen at the ports and registers, including the ordering rules.
 - `Design review <design_review.html>`_ lists the faults found in the
   architecture, their fixes and the runs that cover them.
+- `Bank port budgets <budgets.html>`_ derives the budget of every bank port
+  from the top floorplan.
+- `Protocol models <models.html>`_ describes the model checking of the
+  ordering protocol, its results and what the models leave out.
 - `Neversink-AMU integration <integration.html>`_ is for the chip team.

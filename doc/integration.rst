@@ -52,8 +52,7 @@ The Makefile builds every view below from a clean checkout.
      - Setup and hold across both levels at SS and FF
 
 The outline of ``amu_top``, the clock insertion delay at each corner, the scan
-chain lengths and the worst setup and hold slack will be entered here from the
-hand-off runs.
+chain lengths and the worst setup and hold slack are in the run records.
 
 
 Pins
@@ -114,9 +113,11 @@ and every register, so the chip's tree ends at that pin.
 
 ``rst_n`` is synchronous to ``clk`` and active low, and any length from one cycle
 is a complete reset. It has no synchronizer inside the block, so it must come
-from a register on ``clk``. After ``rst_n`` rises, ``req_ready`` stays low for at
-least 16 cycles while the reset is stretched and passed to the banks. The
-request source waits for ``req_ready`` and needs no count of its own.
+from a register on ``clk``. The block drops its handshakes in the cycle after
+``rst_n`` is sampled low. After ``rst_n`` rises, ``req_ready`` stays low for 20
+cycles while the reset is stretched and passed to the banks, whatever the
+length of the reset. The request source waits for ``req_ready`` and needs no
+count of its own.
 
 
 Scan
@@ -137,20 +138,31 @@ The rules are specified in *Neversink-AMU ports and registers*, under the
 obligations of the sender and the L1s. In short:
 
 - The tag pipeline puts at most one release of a source in a beat, as the
-  youngest request of that source, and sends FILL, config requests and opcode 15
-  with relaxed order.
+  youngest request of that source.
 - An L1 writes back its dirty data before a release, and sends requests that
   must follow an acquire only after the acquire's response.
-- An L1 applies every invalidation delivered to it before it completes an
-  acquire whose response has INV set, and flash-invalidates on the response
-  itself when its own message has not yet arrived.
+- An L1 flash-invalidates itself when the response to its own device or system
+  acquire arrives with INV set, before it completes the acquire. The block
+  relies on this, because the network may deliver the acquire's message after
+  the response.
 - An L1 sends a request answered with RETRY again if it still wants it.
 - The router delivers each message taken at the invalidation port to the L1
   named in its slot. ``inv_ready`` means that the network has taken the beat,
-  not that the L1 has applied it. The router can hold ``inv_ready`` low as long
-  as it needs without stopping requests or other responses, but once the eight
-  side-buffer entries are in use, new acquires and remote releases are answered
-  with RETRY.
+  not that the L1 has applied it. For remote scope, delivery to the owner, the
+  owner's write-back and the ordering of the owner's later synchronization
+  after its invalidation are left to the system.
+- The router can hold ``inv_ready`` low as long as it needs without stopping
+  requests or other responses. Once the side-buffer entries are taken, acquires
+  and remote releases that are held in the block are answered with RETRY.
+
+
+Size
+====
+
+At synthesis the block comes to about 125,000 cells, four banks of 14,365 and a
+spine of 67,481, against the 103,000 planned. The spine misses its size limit,
+which is open, and the options are listed in *Neversink-AMU specification*. The
+placed cell counts and outlines are in the run records.
 
 
 Estimates

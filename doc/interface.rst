@@ -150,10 +150,9 @@ Handshakes
 A request beat is taken at a rising edge at which ``req_valid`` and
 ``req_ready`` are both high. The beat is taken whole, with every lane whose
 ``req_lane_valid`` bit is set. A beat with no lane valid is taken and has no
-effect. ``req_ready`` is a register output and does not depend on ``req_valid``,
-so a beat that has not been taken can be changed or withdrawn. ``req_ready`` is
-low during reset, and at other times when the lane queues or the hold buffer
-might not take a whole beat. Those other cycles are not part of the interface.
+effect. ``req_ready`` is a register output, so it does not depend on
+``req_valid`` in the same cycle, and a beat that has not been taken can be
+changed or withdrawn. Its conditions are given below.
 
 A response beat is taken at a rising edge at which ``rsp_valid`` and
 ``rsp_ready`` are both high. Every beat has at least one valid lane. While
@@ -163,17 +162,40 @@ the responses to requests that arrived on lane *k*, whether bank *k* or the spin
 answers them.
 
 An invalidation beat is taken at a rising edge at which ``inv_valid`` and
-``inv_ready`` are both high, with both slots. Every beat has at least one valid
-slot. While ``inv_valid`` is high and ``inv_ready`` low, the beat is held
-unchanged. Either slot can carry a message alone, and the two slots of a beat
-can name the same L1. No request and no response waits on ``inv_ready`` except
-a response whose own message has not yet been taken.
+``inv_ready`` are both high, with both slots. While ``inv_valid`` is high and
+``inv_ready`` low, the beat is held unchanged. ``inv_valid`` is high exactly
+when slot 0 holds a message, and slot 1 is used only together with slot 0. The
+``inv_l1`` field of an empty slot is 0, and the two slots of a beat can name the
+same L1. No request and no response waits on ``inv_ready`` except a response
+whose own message has not yet been taken.
 
 Requests are accepted in the order of their beats. The requests of one beat
 are accepted together and have no order among themselves, except that a
 release is younger than every other request of its source in the same beat.
 Two requests to one sector are never in one beat, because a beat holds one
 request per bank.
+
+``req_ready`` is high in a cycle only if all of the following held in the cycle
+before:
+
+- The hold-buffer entries in use, the requests that the beat register placed in
+  the hold buffer in that cycle and the lanes of the beat taken at its end come
+  to at most four.
+- In each lane, the requests in the lane queue or on their way into it, the
+  lane's request in the beat taken at the end of that cycle, and one more, fit
+  in the two queue entries and the requests that the lane's remaining credits
+  let it send on, counted up to two.
+- No held request was waiting for room in its lane queue.
+- The reset stretch had ended and every bank was out of reset.
+
+These conditions have three consequences that show at the port. A bank that
+runs out of request credits fills its lane queue and then stops the whole port,
+because beats are taken whole. While any request is held or about to be, a
+beat with four lanes is followed by a cycle with ``req_ready`` low, so such
+beats are taken every second cycle. ``req_ready`` is low after any cycle with
+five or more hold-buffer entries in use, but the beat taken as it falls still
+enters, so the hold buffer can fill to eight. For example, with four requests
+held, a beat that adds three more lowers ``req_ready`` with seven held.
 
 
 Requests
@@ -291,8 +313,9 @@ exactly one, also for acquire-release. Device and system scope are treated alike
 in this block. The block does not compare ``req_owner`` with ``req_source``, so
 an owner that is also the source gets its message like any other.
 
-FILL, CFG_READ, CFG_WRITE and code 15 must be sent with relaxed order. The block
-gives no guarantee for these opcodes with another order.
+Order and scope matter only to the counted requests. FILL, CFG_READ,
+CFG_WRITE and code 15 are treated as relaxed whatever their ``req_order`` and
+``req_scope``, so they are never held as releases and send no message.
 
 
 Data operations
@@ -364,7 +387,8 @@ and ``req_tag`` of the request.
      - The request was performed
    * - [1:0]
      - 1 RETRY
-     - A message request found no free side-buffer entry. It had no effect
+     - A held message request found every side-buffer entry taken when it
+       left the hold buffer. It had no effect
    * - [1:0]
      - 2 ERROR
      - Opcode 15, an unknown register address or a write to a read-only
@@ -410,7 +434,7 @@ and ``req_tag`` of the request.
      - ERROR
      - 0
      - 0
-   * - Message request without a free side-buffer entry
+   * - Held message request without a free side-buffer entry
      - RETRY
      - 0
      - 0
@@ -428,9 +452,14 @@ response reaches the spine, and the response is offered on the response port
 only after the message has been taken. Until then it waits in its side-buffer
 entry, and other responses pass it.
 
-When a message request is dispatched towards its lane, it reserves one of the
-eight side-buffer entries. If none is free, it is not performed, not counted and
-sends no message, and the spine answers it with RETRY on its own lane. When
+A message request reserves one of the eight side-buffer entries when it leaves
+the beat register toward its lane, but only while two entries are free beyond
+those reserved by the earlier message requests of its beat. Otherwise it is
+held, and later requests of its source wait behind it. A held message request
+reserves its entry when it leaves the hold buffer. If all eight entries are
+taken at that moment, it is not performed, not counted and sends no message, and
+the spine answers it with RETRY on its own lane. RETRY is given for no other
+reason, so a message request that is not held always gets its entry. When
 several message requests compete for the last free entries, which of them is
 answered with RETRY is not specified. The STATUS register shows the entries in
 use.
@@ -443,7 +472,9 @@ A CFG_READ or CFG_WRITE on lane *k* addresses register ``req_sector[3:0]`` of
 bank *k* when ``req_sector[8]`` is 0, and of the spine when ``req_sector[8]``
 is 1. ``req_sector[7:4]``, ``req_be`` and ``req_wide`` are ignored. A spine
 register is answered by the spine on lane *k* and the request never reaches the
-bank. Config requests are not counted.
+bank. A spine config request always passes through the hold buffer, so it
+waits behind the held requests of its source, and the spine answers one at a
+time. Config requests are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -466,22 +497,31 @@ bank. Config requests are not counted.
      - OCCUPANCY
      - RO
      - 0x00000000
-     - [5:0] request-buffer entries in use, not counting the read's own entry
+     - [5:0] requests in the bank's request buffer, not counting the read, two
+       cycles after the read issues in the bank
    * - Spine
      - 0
      - STATUS
      - RO
      - 0x00000000
-     - [3:0] hold-buffer entries in use, [11:8] side-buffer entries in use
+     - [3:0] hold-buffer entries in use, not counting the read's own entry,
+       and [11:8] side-buffer entries reserved, whether or not their response
+       has arrived, both in the cycle in which the read leaves the hold buffer
    * - Spine
      - 1
      - COUNT
      - RO
      - 0x00000000
-     - [7:0] count of the source given in ``req_data[5:0]`` of the read
+     - [7:0] count of the source given in ``req_data[5:0]`` of the read, in
+       the cycle before the egress register takes the answer
 
-Bits not listed read 0. A read-only register returns its value at the moment
-the read is performed.
+Bits not listed read 0. A request holds a request-buffer entry from the cycle
+after it enters the bank until the cycle before the bank sends its response (for
+a FILL, the cycle before its write-back). The count of a source is the number of
+its counted requests that have left the beat register or the hold buffer and
+whose bank response has not yet reached the spine band register. Under load
+these values can only be bounded from the ports, and they are exact when the
+block is idle.
 
 .. list-table:: Config errors
    :header-rows: 1
@@ -513,9 +553,11 @@ the register snapshots.
 A counted request is counted for its source when it is dispatched from the beat
 register or the hold buffer towards its lane, not when it is sent to its bank.
 The count falls when its bank response reaches the spine band register, which is
-before the response is offered at the port. A release is counted when it leaves
-the hold buffer. It waits there until the count of its source is zero, including
-the counted requests of its source dispatched in the same cycle.
+before the response is offered at the port. A release goes on toward its lane
+from the beat register only when the count of its source is zero and no other
+request of its source is in its beat. Otherwise it waits in the hold buffer
+until the count of its source is zero, including the counted requests of its
+source dispatched in the same cycle, and it is counted when it leaves.
 
 .. list-table::
    :header-rows: 1
@@ -565,6 +607,11 @@ the counted requests of its source dispatched in the same cycle.
        performed without it.
    * - Message requests and the last free side-buffer entries
      - Which of them is answered with RETRY is not specified.
+   * - A forwarding candidate and older requests of its bank
+     - The candidate can issue first. A request that needs a read and waits
+       only for the data-macro port is passed by at most four forwarded
+       atomics or fills in a row, and then none of them issues until it has
+       issued.
    * - A reset and the traffic in flight
      - The traffic is cancelled as given under Reset. Requests taken after the
        reset are performed normally.
@@ -584,19 +631,17 @@ Reset
 The block has one clock and one reset, so a reset always covers the spine and
 all four banks.
 
-Let edge R be the first rising edge at which ``rst_n`` is sampled low.
-Transfers at R or before belong to the traffic before the reset. From the cycle
-after R on, ``req_ready``, ``rsp_valid`` and ``inv_valid`` are low, and
-``rsp_ready`` and ``inv_ready`` are ignored. The internal reset is held while
-``rst_n`` is low and for 16 cycles after it is first sampled high. Each bank is
-reset through a pipeline of registers off that stretched reset, so it enters and
-leaves reset a few cycles after the spine, and it is in reset for at least 14
-cycles. ``req_ready`` stays low until the stretch has ended and every bank is
-out of reset, which is at least 16 cycles after ``rst_n`` is first sampled high.
-No port therefore takes a transfer while any logic behind it is in reset.
-
-In the first cycle in which ``req_ready`` is high again, a beat can be taken, and
-it is performed normally.
+Let edge R be the first rising edge at which ``rst_n`` is sampled low, and edge
+H the first one after it at which ``rst_n`` is sampled high. Transfers at R or
+before belong to the traffic before the reset, and a request beat taken at R is
+discarded with the rest of that traffic. From the cycle after R on,
+``req_ready``, ``rsp_valid`` and ``inv_valid`` are low, and ``rsp_ready`` and
+``inv_ready`` are ignored. The internal reset is held while ``rst_n`` is low and
+for 16 cycles from H, and the banks leave reset two cycles later (three for
+banks 2 and 3). ``req_ready`` is loaded high at edge H + 20, whatever the length
+of the reset, so the earliest beat after a reset is taken at edge H + 21. No
+port therefore takes a transfer while any logic behind it is in reset. A beat
+taken at the first edge at which ``req_ready`` is high is performed normally.
 
 A request is in flight at the reset if it was taken at R or before and its
 response was not taken at R or before. A FILL, which has no response, is in
@@ -630,11 +675,9 @@ flight unless a later request to its sector had its response taken by then.
 Obligations of the sender and the L1s
 =====================================
 
-The slice's tag pipeline, which assembles the beats, must:
-
-- put at most one release of a source in a beat, and no request of that source
-  in the same beat that is younger than the release
-- send FILL, config requests and code 15 with relaxed order
+The slice's tag pipeline, which assembles the beats, must put at most one
+release of a source in a beat, and no request of that source in the same beat
+that is younger than the release.
 
 Each L1 must:
 
@@ -643,20 +686,34 @@ Each L1 must:
   block waits only for the requests it has accepted.
 - send a request that must follow an acquire only after the acquire's response
   has arrived
-- apply every invalidation message delivered to it before it completes an
-  acquire whose response has INV set
+- flash-invalidate itself when the response to its own acquire of device or
+  system scope arrives with INV set, and complete the acquire only after that
 - flash-invalidate when a message names it, and, as owner after a remote
   release, write back its dirty lines first
 - send again a request answered with RETRY if it is still wanted. The new
   request is ordered by its own acceptance, and nothing was held for the old one.
 
 ``inv_ready`` means that the network has taken a message, not that the L1 has
-applied it, and the response can reach the L1 before the message. For an acquire
-of device or system scope the message names the requesting L1 itself. If that
-message has not arrived when the response does, the L1 must flash-invalidate on
-the response before it completes the acquire, and the later message then only
-invalidates again. For remote scope the message names the owner, and the INV bit
-tells the requesting L1 that the owner's message has been taken by the network.
+applied it, and the network can deliver a message later than a response that
+the block offers after it. The block guarantees only that the message of a
+message request was taken before its response is offered. For device and system
+scope the message names the requesting L1, and the block relies on that L1
+invalidating itself on the response. The message, when it arrives, only
+invalidates again. Waiting instead for a message delivered after the acquire was
+sent is not enough, because messages carry no tag, and a message taken earlier
+for another request that names the same L1 (an earlier acquire of its own, or a
+remote request that names it as owner) can be delivered in that interval.
+
+For remote scope the message names the owner. The block guarantees that the
+owner's message was taken by the network before the response is offered, and
+the INV bit tells the requesting L1 so. It does not wait for the message to be
+delivered or applied, or for the owner's write-back, and it sends the
+requesting L1 no message. The rest is left to the system. The network must
+deliver the message to the owner, which writes back its dirty lines and
+flash-invalidates (section 6.3.3 of the same document), and the owner's later
+synchronization must follow that. Before a remote acquire is sent, the owner's
+dirty data must reach the L2 through the named flush, and the requesting L1
+flushes and invalidates its own cache (section 6.3.2).
 
 The block does not look at tags. A source that matches responses by tag keeps
 its tags unique among its outstanding requests.
@@ -701,7 +758,8 @@ flip-flops. The flow control is by credit, so neither direction has a ready.
    * - ``breq_sector``
      - in
      - 9
-     - Sector, or register address in bits [3:0]
+     - Sector, or register address in bits [3:0]. A config request with bit 8
+       set is answered with ERROR, and the spine never sends one
    * - ``breq_op``
      - in
      - 4
@@ -741,11 +799,14 @@ flip-flops. The flow control is by credit, so neither direction has a ready.
    * - ``breq_credit``
      - out
      - 1
-     - One request-buffer entry freed, one cycle per entry
+     - One request-buffer entry freed, one cycle per entry. It is high in the
+       cycle in which the request's response leaves the bank, or would for a
+       FILL
    * - ``brsp_valid``
      - out
      - 1
-     - A response is sent. The bank sends one only on a reserved credit
+     - A response is sent. The bank sends one only on a reserved credit. The
+       other ``brsp_`` outputs keep the last response while it is low
    * - ``brsp_data``
      - out
      - 256
@@ -792,7 +853,9 @@ reserved credit, and the spine takes every response.
 
 The bank answers READ, WRITE, atomics, CFG_READ and CFG_WRITE of its own
 registers, and opcode 15, as the top does, with ERROR for the error cases above.
-It never sends RETRY. Requests to one sector are performed in arrival order, and
-the order of its responses is not specified. An uncontended request whose
-``breq_valid`` is high in cycle *n* has ``brsp_valid`` high in cycle *n* + 5, or
-*n* + 6 for an atomic at ``ALU_LANES`` = 4.
+It never sends RETRY. Requests to one sector are performed in arrival order.
+Config requests and opcode 15 are outside that rule and issue in age order, and
+the order of the bank's responses is not specified. An uncontended request whose
+``breq_valid`` is high in cycle *n* has ``brsp_valid`` high in cycle *n* + 5 at
+``ALU_LANES`` = 8 and in cycle *n* + 6 at ``ALU_LANES`` = 4, whatever its
+opcode.

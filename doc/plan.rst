@@ -58,28 +58,40 @@ The spine is the logic of ``amu_top`` outside the banks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 78
 
    * - Unit
      - Contents
    * - Ingress
-     - The beat register for the four lanes, a two-entry queue per lane, one
-       request credit counter per bank (32 after reset), and the decode of
-       config requests addressed to the spine.
+     - The beat register for the four lanes. Opcode, order and scope are
+       decoded at the port, so the beat register holds whether each request
+       is counted, a release, a message request or a config request. In cycle
+       1 the ingress sends each request to its lane or into the hold buffer,
+       counts it and reserves its side-buffer entry. It also computes
+       ``req_ready``.
+   * - Lanes
+     - For each bank, a two-entry queue, the request credit counter (32 after
+       reset) and the band register toward the bank. A request passes an empty
+       queue when its lane has a credit.
    * - Request counters
      - One 8-bit counter per source. A READ, WRITE or atomic is counted when it
-       is dispatched from the beat register or the hold buffer towards its
-       lane, and uncounted when its bank response reaches the spine band
-       register.
+       leaves the beat register or the hold buffer toward its lane, and
+       uncounted when its bank response reaches the spine band register.
+       Increments are applied one cycle late, and every lookup adds the
+       pending ones.
    * - Release hold
-     - Eight entries behind the beat register. A release waits here until the
-       counter of its source is zero. Later requests of the same source, and
-       later requests of any source to the same bank and sector, wait behind
-       it.
+     - Eight entries behind the beat register, with a wait-for matrix and an
+       age matrix. A release waits here until the count of its source is zero.
+       Later requests of the same source, and later requests of any source to
+       the same bank and sector, wait behind it.
    * - Side buffer
-     - Eight entries. A request that needs an invalidation reserves one when it
-       is dispatched, and its response waits there until the message has been
-       taken. Two messages can be offered per cycle.
+     - Eight entries for responses that wait for their invalidation message,
+       and the invalidation register with two slots. A reservation is a count
+       taken at dispatch. The entry itself is allocated when the response
+       reaches the spine band register.
+   * - Answer register
+     - One register, shared by the four lanes, for the answers that the spine
+       gives itself: spine config requests and RETRY.
    * - Response merge
      - One 10-entry response queue per bank, returned to the bank by credit,
        and the four-lane egress register.
@@ -89,111 +101,194 @@ The spine is the logic of ``amu_top`` outside the banks.
      - The input register for ``rst_n``, the 16-cycle stretch and the reset
        pipeline to each bank.
 
-The spine was first estimated at 15,000 cells. Its register list, with the
-depths above, comes to about 24,800 flip-flops, and the response queues are
-most of it. The entry widths follow from the port fields (323 bits for a
-request lane with its valid, 321 at the bank port, about 270 for a response).
+Order and scope apply only to READ, WRITE and the atomics. FILL, config
+requests and opcode 15 are treated as relaxed, so they are never held as
+releases and send no message.
 
-.. list-table:: Spine registers, first estimate
-   :header-rows: 1
-   :widths: 40 35 25
+A release goes straight to its lane only when the count of its source is zero,
+including the requests of its source dispatched in the cycle before, and no
+other request of its source is in its beat. Otherwise it is held. Any other
+request is held when it matches a held entry, either by source or, unless one of
+the two is a config request, by bank and sector. A spine config request is
+always held. Within a beat, requests that are not releases count as older than
+releases, and lane order decides between requests of the same kind.
 
-   * - Register
-     - Count
-     - Flip-flops
-   * - Beat register
-     - 4 x 323
-     - 1,292
-   * - Lane queues
-     - 4 x 2 x 321
-     - 2,568
-   * - Release hold
-     - 8 x 325
-     - 2,600
-   * - Band registers, both ways
-     - 4 x (321 + 277)
-     - 2,392
-   * - Trunk registers
-     - 2 x (321 + 277)
-     - 1,196
-   * - Response queues
-     - 4 x 10 x 270
-     - 10,800
-   * - Side buffer
-     - 8 x 280
-     - 2,240
-   * - Egress register
-     - 4 x 270
-     - 1,080
-   * - Request counters
-     - 64 x 8
-     - 512
-   * - Credits, reset, messages
-     -
-     - about 100
-   * - Total
-     -
-     - about 24,800
+One held entry leaves per cycle, the oldest whose conditions are met. An entry
+that waits on another can leave at the earliest in the cycle after that one.
+Held entries enter their lane queue, not the band register, and only where the
+beats already promised by ``req_ready`` still fit.
 
-The planned size of the spine is corrected from the count of its first
-synthesis, neither padded nor cut. The measured cell counts of the spine and the
-bank will be entered here from that run.
+A message request in the beat register reserves a side-buffer entry only if two
+entries stay free beyond the reservations of the earlier message requests in its
+beat, so one entry is always left for the hold buffer. Otherwise it is held. A
+held message request reserves its entry when it leaves the hold buffer, or, if
+all eight entries are taken, it is answered with RETRY through the answer
+register and has no effect. RETRY is given at no other point.
+
+A response with ``brsp_inv`` set reaches the spine band register together with
+its message, which is loaded into the invalidation register at the same edge
+when there is room for it. The response is parked in its side-buffer entry and
+returns its bank response credit at once. The invalidation register takes the
+oldest waiting messages first and then new arrivals in bank order, two per
+beat, filling slot 0 first. A parked response is released when its message has
+been taken, and the released responses of a lane leave oldest first.
+
+Each lane of the egress register takes a released side-buffer response of its
+lane first, then the answer register if its answer belongs to that lane, and
+then the head of its response queue. Idle lanes carry zeros, and the egress
+register loads zeros during reset.
 
 Bank
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 78
 
    * - Unit
      - Contents
    * - Input register
      - Every ``breq_`` field and ``brsp_credit``, registered at the port edge.
+       It is not clock-gated, because its enable comes from a port.
    * - Request buffer
      - 32 entries in seven ``fakeregfile_32x46`` two-port macros, 322 bits per
-       entry for the 320 bits of a request. A free list returns one
-       ``breq_credit`` for each entry freed.
+       entry. The word is written straight from the input register. A free
+       list allocates the entries, and ``breq_credit`` pulses once for each
+       entry freed.
    * - Hazard tracker
-     - The sector of every buffered or in-flight request. An arriving request
-       is compared with all of them and chained behind the youngest match, so
-       the requests to one sector are performed in arrival order. The chain is
-       kept by pointer and cannot overflow.
+     - For each entry, its sector, a link to its successor, a ready flag and
+       its class (needs a read, writes, needs a response, atomic). The chains
+       keep the requests to one sector in arrival order. A chain is kept by
+       pointer and cannot overflow.
+   * - Age matrix
+     - The arrival order of the entries, for the issue select.
    * - Issue
-     - One data-macro operation per cycle, given to the oldest ready request.
-       It holds the response credit counter (10 after reset), the forwarding
-       rule and the starvation bound.
+     - One issue per cycle. It holds the response credit counter (10 after
+       reset), the forwarding rule and the starvation bound.
    * - Data array
      - Eight ``fakeram_256x64`` single-port macros in two groups of four.
-       ``sector[8]`` selects the group and ``sector[7:0]`` the row. Macro *k* of
-       each group holds bits 64\ *k* + 63 to 64\ *k* of the sector, so macro
-       pair *k* holds slice *k* of both groups.
-   * - Merge and ALU
-     - The byte merge for writes and ``ALU_LANES`` 32-bit lanes, paired for
-       64-bit operations. The ALU result register feeds forwarding.
+       ``sector[8]`` selects the group and ``sector[7:0]`` the row. Macro *k*
+       of each group holds bits 64\ *k* + 63 to 64\ *k* of the sector, so
+       macro pair *k* holds slice *k* of both groups. Slices 0 and 1 are the
+       lower half of the sector.
+   * - Execute and ALU
+     - Operand select, the byte merge for writes and ``ALU_LANES`` 32-bit
+       lanes, paired for 64-bit operations. The ALU result register feeds
+       forwarding. At ``ALU_LANES`` = 4 registers hold the upper half for the
+       second pass.
    * - Response register
      - The ``brsp_`` fields. An atomic returns the sector as it was read, so the
        ALU is not on the response path.
    * - Config registers
      - CTRL (forwarding enable) and OCCUPANCY.
 
-A write or atomic reads the sector and writes it back two cycles later. Writes
-are read-modify-write because the data macros have no write mask. An atomic whose same-sector
-predecessor is an atomic issued in the previous cycle is forwarded: it issues
-without a macro read and takes the ALU result register as its operand, which is
-the one-cycle loop from the ALU result back to its own operand. It writes back
-like any atomic. Every other request behind a write or atomic to the same sector
-waits until that write is done.
+.. list-table:: Request-buffer word
+   :header-rows: 1
+   :widths: 30 70
 
-Forwarded atomics use only the write slot, so a long forwarded chain could hold
-off an older request that needs a read. After four forwarded issues in a row
-while an older request of the bank waits only for the data-macro port, the bank
-issues no forwarded atomic until that request has issued.
+   * - Bits
+     - Field
+   * - 255:0
+     - Payload
+   * - 287:256
+     - Byte enables
+   * - 296:288
+     - Sector
+   * - 300:297
+     - Opcode
+   * - 301
+     - Wide
+   * - 307:302
+     - Source
+   * - 311:308
+     - Tag
+   * - 312
+     - Count flag
+   * - 313
+     - Invalidation flag
+   * - 319:314
+     - L1 named by the invalidation
+   * - 321:320
+     - 0
+
+Macro *p* of the request buffer holds bits 46\ *p* + 45 to 46\ *p* of the word.
+The macro instances are ``u_data/g_group[G].g_slice[K].u_ram/u_macro`` for
+group *G* and slice *K*, and ``u_reqbuf/g_part[P].u_rf/u_macro`` for part *P*.
+
+A request is in the input register in cycle 3. Its sector is compared there
+with the youngest in-use request of every chain, and its link, ready flag, class
+and age are written at the end of that cycle, together with its request-buffer
+word. Config requests and opcode 15 skip the chains. Issue selects in cycle 4
+and loads the macro and buffer read addresses. The data macro and the buffer are
+read in cycle 5. In cycle 6 the operand is selected, the merge or ALU result and
+the response value are formed, config registers are accessed and the write port
+is loaded, and the entry is freed at the end of that cycle. In cycle 7
+``brsp_valid`` and ``breq_credit`` are high and the write-back takes place.
+
+A data macro does one operation per cycle. The table gives the macro slots of
+each request from its issue cycle *i*, with *L* = 0 at eight ALU lanes and *L* =
+1 at four.
+
+.. list-table:: Macro slots and successors
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Request
+     - Read
+     - Write
+     - Next request to the sector may issue
+   * - READ
+     - *i* + 1
+     -
+     - *i* + 1
+   * - FILL
+     -
+     - *i* + 3 + *L*
+     - *i* + 3 + *L*
+   * - WRITE, atomic
+     - *i* + 1
+     - *i* + 3 + *L*
+     - *i* + 3 + *L*, or *i* + 1 + *L* if forwarded
+   * - Forwarded atomic
+     -
+     - *i* + 3 + *L*
+     - *i* + 3 + *L*, or *i* + 1 + *L* if forwarded
+   * - Config, opcode 15
+     -
+     -
+     - Outside the chains
+
+At four lanes the slots given are those of the lower half, and the upper half
+uses its own macros one cycle later. A FILL writes in the same slot as a
+read-modify-write, because its data come from the request-buffer read. Every entry is freed at *i* + 2 + *L*, so
+``breq_credit`` pulses at most once per cycle.
+
+A request is eligible for issue when its chain allows it, when a response
+credit is free if it needs a response (every opcode but FILL), and, if it needs
+a read, when the next cycle's macro slot holds no write. Config requests and
+opcode 15 issue in age order among the rest.
+
+An atomic whose same-sector predecessor is an atomic issued in the previous
+cycle (two cycles before at ``ALU_LANES`` = 4) is the forwarding candidate.
+When FORWARD_EN is set and a response credit is free, it issues ahead of every
+older eligible request, because its chance lasts one cycle. It skips its macro
+read and takes the ALU result register as its operand, which is the one-cycle
+loop from the ALU result back to its own operand, and it writes back like any
+atomic. Otherwise the oldest eligible request issues. Every other request
+behind a FILL, WRITE or atomic to the same sector waits until that write is
+done.
+
+Forwarded atomics and fills take a write slot without a read, so a stream of
+them could hold off an older request that needs a read. Such an issue counts
+toward a run while a dependency-ready request that needs a macro read waits
+with a response credit. After four such issues in a row, the bank makes no
+forwarded or FILL issue until that request has issued. The run starts again
+whenever no such request waits.
 
 With ``ALU_LANES`` = 4 the two halves of the sector are different macros, and
 the upper half runs one cycle behind the lower half.
 
-.. list-table:: Atomic timing in the bank, from the issue cycle *t*
+.. list-table:: Timing in the bank, from the issue cycle *i*
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -202,36 +297,158 @@ the upper half runs one cycle behind the lower half.
      - 4 lanes, lower half
      - 4 lanes, upper half
    * - Data-macro read
-     - *t*
-     - *t*
-     - *t* + 1
-   * - ALU
-     - *t* + 1
-     - *t* + 1
-     - *t* + 2
+     - *i* + 1
+     - *i* + 1
+     - *i* + 2
+   * - ALU or merge
+     - *i* + 2
+     - *i* + 2
+     - *i* + 3
    * - Write-back
-     - *t* + 2
-     - *t* + 3
-     - *t* + 4
-   * - Response register
-     - *t* + 2
-     - *t* + 3
-     - *t* + 3
+     - *i* + 3
+     - *i* + 4
+     - *i* + 5
+   * - Response register (``brsp_valid``)
+     - *i* + 3
+     - *i* + 4
+     - *i* + 4
 
-At four lanes an atomic starts at most every second cycle and forwarded atomics
-are spaced two cycles apart, so the rate stays one atomic per bank every two
-cycles. Reads and writes keep their 8-lane timing. Values other than 4 and 8 are
+At four lanes every response leaves the bank one cycle later, reads and config
+requests included. A FILL, WRITE or atomic does not issue in the cycle after
+another one, and forwarded atomics are spaced two cycles apart, so the rate
+stays one atomic per bank every two cycles. Values other than 4 and 8 are
 rejected at elaboration.
+
+
+Size
+====
+
+Both levels were synthesized at full size, flat, as the layout flow builds
+them. The spine is ``amu_top`` with the banks as blocks.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Level
+     - Cells
+     - Registers
+     - Planned
+     - Limit
+   * - ``amu_bank``, ``ALU_LANES`` = 8
+     - 14,365
+     - 2,229
+     - 22,000
+     - 44,000
+   * - ``amu_bank``, ``ALU_LANES`` = 4
+     - 13,457
+     - 2,589
+     - 22,000
+     - 44,000
+   * - Spine
+     - 67,481
+     - 25,313
+     - 15,000
+     - 30,000
+
+``ALU_LANES`` is 8 because it comes nearest the planned 22,000 cells per bank.
+Four lanes save only about 900 cells, because the registers that hold the upper
+half for its second pass offset the smaller ALU. With the hierarchy kept, the
+ALU falls from 3,587 to 1,909 cells while the execute stage grows from 1,037 to
+2,044, and the bank has 360 more registers. Four lanes would also put banks 2
+and 3 at the latency limit and lengthen their response credit loop past the ten
+credits.
+
+The spine was first estimated at 15,000 cells. That estimate did not hold. Its
+registers alone come to about 25,000, and the response queues are nearly half
+of them. Each queue has 10 entries because the response credit loop of banks 2
+and 3 is ten cycles long (see Throughput), and a shorter queue would stop a bank
+that returns one response per cycle. The register list below is from the
+synthesis before the spine's long paths were shortened, and those changes
+brought the total to 25,313.
+
+.. list-table:: Spine registers
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Unit
+     - Registers
+   * - Ingress (beat register with decoded flags)
+     - 1,293
+   * - Release hold (8 x 325 bits, wait-for and age matrices)
+     - 2,736
+   * - Request counters
+     - 611
+   * - Lanes, 4 x (two-entry queue, credit counter, band register)
+     - 3,884
+   * - Trunk registers toward banks 2 and 3
+     - 644
+   * - Responses, 4 x (band register, 10-entry queue)
+     - 11,900
+   * - Trunk registers from banks 2 and 3
+     - 556
+   * - Side buffer
+     - 2,307
+   * - Answer register
+     - 54
+   * - Egress register
+     - 1,081
+   * - Reset
+     - 16
+   * - Total
+     - 25,082
+
+The logic beyond the registers is mostly the read multiplexers of the queues
+and buffers and the comparisons in the hold buffer, the side buffer and the
+counters. With the hierarchy kept, the spine came to about 69,500 cells.
+
+.. list-table:: Spine cells by unit, hierarchy kept
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Unit
+     - Cells
+   * - Response units (four)
+     - 20,000
+   * - Lanes (four)
+     - 13,200
+   * - Side buffer
+     - 12,000
+   * - Release hold
+     - 10,700
+   * - Request counters
+     - 7,000
+   * - Egress
+     - 3,300
+   * - Ingress
+     - 3,000
+   * - Answer register, reset and the rest
+     - 400
+
+The whole block comes to about 125,000 cells at synthesis against the 103,000
+planned, because the spine's excess outweighs the smaller banks. The spine misses the size limit of
+``amu_top``, 30,000 cells, and also the 45,000 that the sign-off size check
+allows. This is open. The following options are known, and none has been
+applied:
+
+- Keep a parked response in its bank's response queue instead of the side
+  buffer. This saves about 10,000 cells, but the bank's later responses then
+  wait while the message is held.
+- Tie the hold and side-buffer entries to banks, which shortens their
+  multiplexers and comparisons.
+- Build the response queues from register-file macros, which adds 24 macros.
 
 
 Pipeline and latency
 ====================
 
 Cycle 0 is the cycle in which ``req_valid`` and ``req_ready`` are both high. A
-request is uncontended when its bank has nothing else in flight, it is not held,
-its lane has credits, and ``rsp_ready`` and ``inv_ready`` are high.
+request is uncontended when its bank and its lane have nothing else in flight,
+it is not held, its lane has credits, and ``rsp_ready`` and ``inv_ready`` are
+high. A release is not held only when its source's count is zero and no other
+request of its source is in its beat.
 
-.. list-table:: Uncontended pipeline
+.. list-table:: Uncontended pipeline at ``ALU_LANES`` = 8
    :header-rows: 1
    :widths: 60 20 20
 
@@ -241,37 +458,38 @@ its lane has credits, and ``rsp_ready`` and ``inv_ready`` are high.
    * - Request taken at the port
      - 0
      - 0
-   * - Beat register, hold check, credit, count
+   * - Beat register, hold check, dispatch, count, reservation
      - 1
      - 1
-   * - Trunk register
-     -
-     - 2
    * - Spine band register
      - 2
+     - 2
+   * - Trunk register
+     -
      - 3
-   * - Bank input register
+   * - Bank input register, hazard check, request-buffer write
      - 3
      - 4
-   * - Hazard check, request-buffer write, issue select
+   * - Issue select
      - 4
      - 5
    * - Data-macro read, request-buffer read
      - 5
      - 6
-   * - Data out, byte merge, ALU, response value
+   * - Operand select, byte merge, ALU, response value
      - 6
      - 7
-   * - Bank response register, write-back
+   * - Bank response register (``brsp_valid``), ``breq_credit``, write-back
      - 7
      - 8
-   * - Spine band register, invalidation offered
-     - 8
-     - 9
    * - Trunk register
      -
+     - 9
+   * - Spine band register, message in the invalidation register
+       (``inv_valid``)
+     - 8
      - 10
-   * - Response merge, egress register loaded
+   * - Response queue or side-buffer entry, egress register loaded
      - 9
      - 11
    * - ``rsp_valid``
@@ -288,22 +506,28 @@ in the trunk (``FAR_STAGES`` = 1).
    * - Request
      - Banks 0 and 1
      - Banks 2 and 3
-   * - READ, WRITE, bank config
+   * - Any bank request, ``ALU_LANES`` = 8
      - 10
      - 12
-   * - Atomic, ``ALU_LANES`` = 8
-     - 10
-     - 12
-   * - Atomic, ``ALU_LANES`` = 4
+   * - Any bank request, ``ALU_LANES`` = 4
      - 11
      - 13
+   * - Spine STATUS read, spine config error
+     - 4
+     - 4
+   * - Spine COUNT read
+     - 5
+     - 5
 
-The limit is 13 cycles at the farthest bank, which atomics at four lanes reach
-exactly. A request that needs an
-invalidation keeps the latency of its opcode when ``inv_ready`` is high, because
-the message is offered from the spine band register and ``inv_valid`` is high by
-cycle 9 (cycle 10 for banks 2 and 3). Spine config requests and RETRY answers
-have no fixed latency.
+Bank requests are READ, WRITE, the atomics, bank config requests and opcode
+15. The limit is 13 cycles at the farthest bank, which four ALU lanes reach
+exactly. A message request keeps the latency of its opcode when ``inv_ready`` is
+high, because its message is in the invalidation register while its response is
+in the spine band register, in cycle 8 (cycle 10 for banks 2 and 3). Spine
+config requests always pass through the hold buffer and share the answer
+register, and RETRY answers come only from the hold buffer, so both have no
+fixed latency. The figures above for spine config requests hold only when
+nothing else is held or waiting for the answer register.
 
 The testbench prints ``FIGURE latency_cycles N`` for the worst uncontended
 request at the farthest bank.
@@ -317,27 +541,34 @@ one slot, and a write or atomic takes two (read, then write).
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 22 23
+   :widths: 46 18 18 18
 
    * - Traffic
-     - Per bank
-     - Four banks
-   * - READ or FILL
+     - Bank, 8 lanes
+     - Bank, 4 lanes
+     - Four banks, 8 lanes
+   * - READ
      - 1 per cycle
+     - 1 per cycle
+     - 4 per cycle
+   * - FILL
+     - 1 per cycle
+     - 1 per 2 cycles
      - 4 per cycle
    * - WRITE or atomic
      - 1 per 2 cycles
+     - 1 per 2 cycles
      - 2 per cycle
-   * - Same-sector atomics, forwarded, ``ALU_LANES`` = 8
+   * - Same-sector atomics, forwarded
      - 1 per cycle
-     -
-   * - Same-sector atomics, forwarded, ``ALU_LANES`` = 4
      - 1 per 2 cycles
      -
-   * - Same-sector requests behind a write or atomic, not forwarded
+   * - Same-sector requests behind a FILL, WRITE or atomic, not forwarded
      - 1 per 3 cycles
+     - 1 per 4 cycles
      -
    * - Invalidation messages
+     -
      -
      - 2 per cycle
 
@@ -345,10 +576,12 @@ The request and response ports each carry one beat of four lanes per cycle. The
 target is two atomics per cycle, sustained, which the testbench reports as
 ``FIGURE atomics_per_kcycle N`` with N at least 2,000.
 
-The ten response credits of a bank cover the loop from issue through the
-egress and back to the bank, about eight cycles for banks 0 and 1 and ten for
-banks 2 and 3, so a bank can return one response per cycle while ``rsp_ready``
-stays high.
+A bank reserves a response credit at issue, and the credit comes back through
+the spine's response queue, the egress and ``brsp_credit``. The loop is eight
+cycles for banks 0 and 1 and ten for banks 2 and 3, so the ten credits let a
+bank return one response per cycle while ``rsp_ready`` stays high. At
+``ALU_LANES`` = 4 the loop is one cycle longer, and a stream of reads to bank 2
+or 3 reaches ten responses in eleven cycles.
 
 
 Floorplan
@@ -457,9 +690,8 @@ front of their slice, and the ports follow the same order along the south edge.
 
 The bank outline is fixed at RTL freeze from the synthesized cell area at 54%
 utilization, counting cells, taps and macros over the core, and the top outline
-then follows from it with the band and trunk widths above. The frozen outlines
-of ``amu_bank`` and ``amu_top`` will be entered here from the placement at RTL
-freeze.
+then follows from it with the band and trunk widths above. The placed outlines
+and utilization of ``amu_bank`` and ``amu_top`` are in the run records.
 
 
 Clocking
@@ -486,28 +718,31 @@ The spine register at the other end of a port sits in the band next to it, and
 the spine's share of the period is that register's clock-to-output time or
 setup time and the wire across the band. The bank closes against these budgets alone. Flat timing, with parasitics
 extracted at both levels, then closes at both corners. The worst setup and hold
-slack of each level and of the flat run will be entered here from the sign-off
-runs.
+slack of each level and of the flat run are in the run records.
 
 
 Reset
 =====
 
-``rst_n`` is synchronous and active low. The spine registers it and stretches
-it, so the internal reset is held while ``rst_n`` is low and for 16 cycles
-after it rises. Each bank's ``rst_n`` is driven from a pipeline of registers off
-the stretched reset, laid along the route to the bank, so every bank is in reset
-for at least 14 cycles. The spine's credit counters, request counters, inbound
-band registers, hold buffer and side buffer stay in reset until the stretch
-ends, so nothing that was in flight before a reset is counted after it.
-``req_ready`` rises only when the stretch has ended and every bank is out of
-reset.
+``rst_n`` is synchronous and active low. The spine registers it, and the spine
+is in reset from the cycle after ``rst_n`` is first sampled low until 16 cycles
+after it is first sampled high. Each bank's ``rst_n`` comes from a pipeline of
+registers, two for banks 0 and 1 and three for banks 2 and 3, which ``rst_n``
+sets at once. The banks therefore enter reset with the spine and leave it two or
+three cycles after it, so every bank is in reset for at least 19 cycles. The
+spine's credit counters, request counters, inbound band registers, hold buffer
+and side buffer stay in reset until the stretch ends, so nothing that was in
+flight before a reset is counted after it. The port handshakes are dropped in
+the cycle after ``rst_n`` is sampled low, and ``req_ready`` rises again only
+when the stretch has ended and every bank is out of reset.
 
 Every flip-flop has a synchronous reset or none, because the ASAP7 scan flops
 have no asynchronous reset. Control registers are reset, and registers that
 hold only data (payloads, sectors, tags) are not. The data macros keep their
-contents through a reset. The port behaviour during and after a reset is
-specified in *Neversink-AMU ports and registers*.
+contents through a reset. A write-back already loaded into the macro's write
+port can still take place at the first reset edge (at four ALU lanes only that
+of the lower half), which leaves its sector undefined. The port behaviour during
+and after a reset is specified in *Neversink-AMU ports and registers*.
 
 
 Scan
