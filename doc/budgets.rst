@@ -77,6 +77,13 @@ there is at the east end of band B, 370 um across and about 80 um up. The top
 routes such wires on M6 and M7, so they are budgeted at the M6 figure over the
 whole 450 um.
 
+In the placed top, ``scan_en`` enters the hub's west edge level with the axis of
+band B. A repeated route of its own, apart from the spine's ``SE`` tree, runs
+300 um east on M6 to a junction between the pins of banks 2 and 3, and 210 um
+to a junction in band A over bank 1 on M7, with a ``BUFx12f`` about every
+150 um. It reaches the bank pins at 574 to 596 ps at placement, inside the
+680 ps budget.
+
 .. list-table:: Lengths per port group
    :header-rows: 1
    :widths: 34 20 16 15 15

@@ -17,6 +17,7 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # levels
 BANK_DIR ?= $(BUILD)/amu_bank
@@ -28,7 +29,8 @@ TOP_SDC ?= constraints/amu_top.func.sdc
 BANK_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(SRAMS)))
 BANK_SLOW_LIBS := $(call asap7_libs,SS) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(SRAMS)))
 BANK_FAST_LIBS := $(call asap7_libs,FF) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(SRAMS)))
-BANK_VIEWS := $(BANK_DIR)/amu_bank.lef $(BANK_DIR)/amu_bank_slow.lib $(BANK_DIR)/amu_bank_fast.lib
+BANK_TYPICAL_LIBS := $(call asap7_libs,TT) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(SRAMS)))
+BANK_VIEWS := $(BANK_DIR)/amu_bank.lef $(BANK_DIR)/amu_bank_slow.lib $(BANK_DIR)/amu_bank_typical.lib $(BANK_DIR)/amu_bank_fast.lib
 TOP_LEFS := $(BANK_DIR)/amu_bank.lef
 TOP_SLOW_LIBS := $(call asap7_libs,SS) $(BANK_DIR)/amu_bank_slow.lib
 TOP_FAST_LIBS := $(call asap7_libs,FF) $(BANK_DIR)/amu_bank_fast.lib
@@ -39,10 +41,13 @@ STAGES := floorplan pdn scan place
 # $(call settings,LEVEL,STAGES) names the settings files that a stage reads
 settings = $(foreach stage,$(2),$(FLOW)/settings/$(1)_$(stage).tcl)
 
-# $(call level_env,NAME,DIR,NETLIST,SDC,LEFS,SLOW,FAST)
+# $(call hooks,LEVEL,STAGES) names the tool hooks that a stage sources, where they exist
+hooks = $(wildcard $(foreach stage,$(2),$(FLOW_HOOKS)/$(1)_$(stage).tcl))
+
+# $(call level_env,NAME,DIR,NETLIST,SDC,LEFS,SLOW,FAST,TYPICAL)
 level_env = DESIGN_NAME=$(1) RESULTS_DIR=$(2) NETLIST=$(3) SDC_FILE=$(4) \
-  ADDITIONAL_LEFS="$(5)" SLOW_LIB_FILES="$(6)" FAST_LIB_FILES="$(7)"
-bank_env = $(call level_env,amu_bank,$(BANK_DIR),$(BANK_NETLIST),$(BANK_SDC),$(BANK_LEFS),$(BANK_SLOW_LIBS),$(BANK_FAST_LIBS))
+  ADDITIONAL_LEFS="$(5)" SLOW_LIB_FILES="$(6)" FAST_LIB_FILES="$(7)" TYPICAL_LIB_FILES="$(8)"
+bank_env = $(call level_env,amu_bank,$(BANK_DIR),$(BANK_NETLIST),$(BANK_SDC),$(BANK_LEFS),$(BANK_SLOW_LIBS),$(BANK_FAST_LIBS),$(BANK_TYPICAL_LIBS))
 top_env = $(call level_env,amu_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_LEFS),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
 
 # A stage reruns when the sum of its inputs changes, not their dates, so an unchanged
@@ -55,7 +60,7 @@ inputs_sum = @mkdir -p $(@D)/logs; sha256sum $(filter-out FORCE,$^) > $@.new; \
 run_stage = @echo "$(3:.log=)"; \
   set -o pipefail; $(1) $(4) $(PNR) -exit -no_splash -threads $(NUM_CORES) $(2) > $(3) 2>&1 || { tail -20 $(3); rm -f $@; exit 1; }
 
-.PHONY: FORCE bank bank-floorplan bank-pdn bank-scan bank-place bank-views \
+.PHONY: FORCE bank bank-floorplan bank-pdn bank-scan bank-place bank-views bank-cts bank-global-route bank-route \
   top top-floorplan top-pdn top-scan top-place pictures check-floorplan check-floorplan-top clean-layout
 FORCE:
 
@@ -85,13 +90,34 @@ $(BANK_DIR)/5_views.sum: $(BANK_DIR)/4_place.odb $(BANK_SDC) $(FLOW)/bank/write.
 	$(inputs_sum)
 $(BANK_VIEWS) &: $(BANK_DIR)/5_views.sum
 	$(call run_stage,$(bank_env),$(FLOW)/bank/write.tcl,$(BANK_DIR)/logs/5_write_slow.log,VIEW_CORNER=slow)
+	$(call run_stage,$(bank_env),$(FLOW)/bank/write.tcl,$(BANK_DIR)/logs/5_write_typical.log,VIEW_CORNER=typical)
 	$(call run_stage,$(bank_env),$(FLOW)/bank/write.tcl,$(BANK_DIR)/logs/5_write_fast.log,VIEW_CORNER=fast)
+
+$(BANK_DIR)/5_cts.sum: $(BANK_DIR)/4_place.odb $(FLOW)/bank/cts.tcl $(call settings,amu_bank,scan place cts) $(COMMON) FORCE
+	$(inputs_sum)
+$(BANK_DIR)/5_cts.odb: $(BANK_DIR)/5_cts.sum
+	$(call run_stage,$(bank_env),$(FLOW)/bank/cts.tcl,$(BANK_DIR)/logs/5_cts.log)
+
+$(BANK_DIR)/6_global_route.sum: $(BANK_DIR)/5_cts.odb $(FLOW)/bank/route.tcl $(call settings,amu_bank,place cts route) $(COMMON) FORCE
+	$(inputs_sum)
+$(BANK_DIR)/6_global_route.odb $(BANK_DIR)/6_global_route.metrics &: $(BANK_DIR)/6_global_route.sum
+	$(call run_stage,$(bank_env),$(FLOW)/bank/route.tcl,$(BANK_DIR)/logs/6_global_route.log,ROUTE_STEP=global)
+
+# Detailed routing starts only from a global route within the overflow limit of the route settings.
+$(BANK_DIR)/7_route.sum: $(BANK_DIR)/6_global_route.odb $(BANK_DIR)/6_global_route.metrics $(FLOW)/bank/route.tcl \
+  $(call settings,amu_bank,place cts route) $(COMMON) FORCE
+	$(inputs_sum)
+$(BANK_DIR)/7_route.odb $(BANK_DIR)/7_route.def &: $(BANK_DIR)/7_route.sum
+	$(call run_stage,$(bank_env),$(FLOW)/bank/route.tcl,$(BANK_DIR)/logs/7_route.log,ROUTE_STEP=detailed)
 
 bank-floorplan: $(BANK_DIR)/1_floorplan.odb
 bank-pdn: $(BANK_DIR)/2_pdn.odb
 bank-scan: $(BANK_DIR)/3_scan_swap.odb
 bank-place: $(BANK_DIR)/4_place.odb
 bank-views: $(BANK_VIEWS)
+bank-cts: $(BANK_DIR)/5_cts.odb
+bank-global-route: $(BANK_DIR)/6_global_route.odb
+bank-route: $(BANK_DIR)/7_route.odb
 bank: bank-views runs/place_amu_bank.png
 
 # top
@@ -105,12 +131,13 @@ $(TOP_DIR)/2_pdn.sum: $(TOP_DIR)/1_floorplan.odb $(FLOW)/top/pdn.tcl $(call sett
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_pdn.sum
 	$(call run_stage,$(top_env),$(FLOW)/top/pdn.tcl,$(TOP_DIR)/logs/2_pdn.log)
 
-$(TOP_DIR)/3_scan_swap.sum: $(TOP_DIR)/2_pdn.odb $(FLOW)/top/scan_swap.tcl $(call settings,amu_top,scan) $(COMMON) FORCE
+$(TOP_DIR)/3_scan_swap.sum: $(TOP_DIR)/2_pdn.odb $(FLOW)/top/scan_swap.tcl $(call settings,amu_top,floorplan scan) $(COMMON) FORCE
 	$(inputs_sum)
 $(TOP_DIR)/3_scan_swap.odb: $(TOP_DIR)/3_scan_swap.sum
 	$(call run_stage,$(top_env),$(FLOW)/top/scan_swap.tcl,$(TOP_DIR)/logs/3_scan_swap.log)
 
-$(TOP_DIR)/4_place.sum: $(TOP_DIR)/3_scan_swap.odb $(FLOW)/top/place.tcl $(call settings,amu_top,floorplan scan place) $(COMMON) FORCE
+$(TOP_DIR)/4_place.sum: $(TOP_DIR)/3_scan_swap.odb $(FLOW)/top/place.tcl $(call settings,amu_top,floorplan scan place) $(COMMON) \
+  $(call hooks,amu_top,place) FORCE
 	$(inputs_sum)
 $(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.def $(TOP_DIR)/4_place.v $(TOP_DIR)/scan_chains.tsv &: $(TOP_DIR)/4_place.sum
 	$(call run_stage,$(top_env),$(FLOW)/top/place.tcl,$(TOP_DIR)/logs/4_place.log)

@@ -1,21 +1,33 @@
 set ::flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set ::stage_start [clock milliseconds]
 
-proc read_views {{corner slow}} {
+# one corner, or several for the stages that repair hold
+proc read_views {{corners slow}} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
   }
-  set libs [expr {$corner eq "fast" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
-  foreach lib $libs {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
 }
 
 proc read_settings {} {
   uplevel #0 [list source [file join $::flow_dir settings platform.tcl]]
-  foreach stage {floorplan pdn scan place} {
-    uplevel #0 [list source [file join $::flow_dir settings $::env(DESIGN_NAME)_$stage.tcl]]
+  foreach stage {floorplan pdn scan place cts route} {
+    set file [file join $::flow_dir settings $::env(DESIGN_NAME)_$stage.tcl]
+    if {[file exists $file]} {
+      uplevel #0 [list source $file]
+    }
   }
 }
 
@@ -40,13 +52,22 @@ proc read_constraints {sdc} {
   }
 }
 
-proc open_stage {odb {corner slow}} {
+proc open_stage {odb {corners slow}} {
   read_settings
   set_thread_count $::env(NUM_CORES)
-  read_views $corner
+  read_views $corners
   read_db $odb
   read_constraints $::env(SDC_FILE)
   set_parasitics
+}
+
+# A tool's own commands stay out of the flow, in a hook named after the level and the stage.
+proc run_hook {stage} {
+  if {![info exists ::env(FLOW_HOOKS)]} return
+  set hook [file join $::env(FLOW_HOOKS) $::env(DESIGN_NAME)_$stage.tcl]
+  if {[file exists $hook]} {
+    uplevel #0 [list source $hook]
+  }
 }
 
 proc dbu {microns} {
@@ -418,4 +439,193 @@ proc route_estimate {} {
   set tightest ""
   regexp -line {Tightest area (.*)$} $log -> tightest
   dict create route_usage_pct $usage overflow $overflow overflow_h $horizontal overflow_v $vertical tightest $tightest
+}
+
+# Fixes a cell on the free site nearest to a point, so that the placers build around it.
+proc place_near {inst x y} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set x [dbu $x]
+  set y [dbu $y]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other isPlaced]} {
+      set box [$other getBBox]
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set along [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+    set away [expr {abs(($along + $width / 2) - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    lappend rows [list $away $along $row]
+  }
+  foreach item [lsort -integer -index 0 $rows] {
+    lassign $item away along row
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set first [expr {$origin + round(double($along - $origin) / $site) * $site}]
+    for {set step 0} {$step < 200} {incr step} {
+      set left [expr {$first + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+      set right [expr {$left + $width}]
+      if {$left < [$box xMin] || $right > [$box xMax]} continue
+      set free 1
+      foreach other $taken {
+        lassign $other x0 y0 x1 y1
+        if {$left < $x1 && $x0 < $right && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [$box yMin]
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  error "no free site near [microns $x] [microns $y] for [$inst getName]"
+}
+
+proc point_along {path distance} {
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length} {
+      set share [expr {$length > 0 ? $distance / $length : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  return [lindex $path end]
+}
+
+proc inside_any {point boxes} {
+  lassign $point x y
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Repeater sites along a path of straight legs, in microns, at most step apart and ending at the
+# path's end. No cell can stand on a macro, so a repeater also goes where the path is about to
+# cross one, and each stretch between such feet is split evenly.
+proc repeater_points {path step boxes} {
+  set total 0.0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set total [expr {$total + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set resolution 0.1
+  set breaks {}
+  set free 1
+  for {set distance 0.0} {$distance < $total} {set distance [expr {$distance + $resolution}]} {
+    set clear [expr {![inside_any [point_along $path $distance] $boxes]}]
+    if {$free && !$clear} {
+      lappend breaks [expr {$distance - $resolution}]
+    }
+    set free $clear
+  }
+  lappend breaks $total
+  set points {}
+  set start 0.0
+  foreach end $breaks {
+    set count [expr {max(1, int(ceil(($end - $start) / $step - 1e-6)))}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set distance [expr {$start + ($end - $start) * $index / $count}]
+      while {[inside_any [point_along $path $distance] $boxes]} {
+        set distance [expr {$distance + $resolution}]
+      }
+      lappend points [point_along $path $distance]
+    }
+    set start $end
+  }
+  return $points
+}
+
+# Shares a net's loads out to one new driver in each square tile of the core that holds some, placed
+# at the middle of its loads. Repair then builds a shallow tree below each driver and one across them.
+proc split_by_tile {net master tile prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master]
+  set side [dbu $tile]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend groups "[expr {$x / $side}] [expr {$y / $side}]" [list $iterm $x $y]
+  }
+  set drivers {}
+  dict for {key loads} $groups {
+    set name ${prefix}_[join $key _]
+    set driver [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign $load iterm load_x load_y
+      $iterm disconnect
+      $iterm connect $output
+      incr x $load_x
+      incr y $load_y
+    }
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $output
+    $driver setLocation [expr {$x / [llength $loads] - [$master getWidth] / 2}] [expr {$y / [llength $loads]}]
+    $driver setPlacementStatus PLACED
+    $driver setDoNotTouch 1
+    lappend drivers $driver
+  }
+  puts "[$net getName]: [llength $drivers] drivers in tiles of $tile um"
+  return $drivers
+}
+
+proc hold_summary {} {
+  dict create hold_wns_ps [format %.1f [worst_slack -min]] hold_tns_ps [format %.1f [total_negative_slack -min]]
+}
+
+proc stage_metrics {} {
+  set counts [cell_counts]
+  dict merge [timing_summary] [hold_summary] [dict create \
+    utilization_pct [format %.2f [utilization]] cells [dict get $counts cells] flops [dict get $counts flops] \
+    buffers [dict get $counts buffers] taps [dict get $counts taps] macros [dict get $counts macros] \
+    cell_area_um2 [format %.1f [dict get $counts area]]]
+}
+
+proc report_stage {stage} {
+  set reports $::env(RESULTS_DIR)/reports
+  file mkdir $reports
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
+  report_clock_skew -digits 1 > $reports/${stage}_clock.rpt
+  report_clock_skew -hold -digits 1 >> $reports/${stage}_clock.rpt
+  report_clock_latency -digits 1 >> $reports/${stage}_clock.rpt
+}
+
+proc read_metrics {file} {
+  set in [open $file]
+  set metrics {}
+  foreach line [split [string trim [read $in]] \n] {
+    lassign [split $line \t] key value
+    dict set metrics $key $value
+  }
+  close $in
+  return $metrics
+}
+
+# violations in a report of the detailed router's checker
+proc drc_count {report} {
+  set in [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $in]]
+  close $in
+  return $count
 }

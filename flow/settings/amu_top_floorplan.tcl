@@ -14,6 +14,7 @@ set plain_channels {u_bank0 west u_bank0 north u_bank1 west u_bank2 north u_bank
 set request_layers {M4 M6}
 set response_layers {M5 M7}
 set pin_layers {M4 M5 M6 M7}
+set scan_enable_layer M6
 set pin_sides {req_* left clk left rst_n left {scan_*[[]1[2-9][]]} right scan_* left rsp_* bottom inv_* notch}
 set bank_scan_ports {scan_in* scan_out*}
 set west_ports {req_* clk rst_n scan_*}

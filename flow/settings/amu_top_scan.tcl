@@ -6,3 +6,9 @@ set scan_band 2.7
 set scan_hop_limit 8.0
 set scan_exclude {}
 set scan_enable_fanout 48
+
+# scan enable trees
+set scan_enable_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_step 150
+set scan_enable_route_layers M6-M7
+set scan_enable_tile 50

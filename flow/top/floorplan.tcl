@@ -142,9 +142,17 @@ foreach port [ports_matching $bank_scan_ports] {
 set band_b [list [expr {$margin + $bank_height + 2 * $margin}] [expr {$notch_y - $margin - $bank_height - 2 * $margin}]]
 set_io_pin_constraint -pin_names $east_scan -region right:[join $band_b -]
 
+# The shift enable enters the hub's west edge level with band B's axis, so that its route to the far
+# banks runs straight east and the one to band A is no longer.
+set layer [$tech findLayer $scan_enable_layer]
+set grid [[$block findTrackGrid $layer] getGridY]
+set want [dbu [expr {([lindex $band_b 0] + [lindex $band_b 1]) / 2}]]
+set y [microns [lindex $grid [lsearch -integer -sorted -bisect $grid $want]]]
+place_pin -pin_name $scan_enable_port -layer $scan_enable_layer -location [list 0 $y] -force_to_die_boundary
+
 set west {}
 foreach port [ports_matching $west_ports] {
-  if {$port ne "clk" && $port ni $east_scan} {
+  if {$port ni [list clk $scan_enable_port] && $port ni $east_scan} {
     lappend west $port
   }
 }

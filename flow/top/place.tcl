@@ -2,10 +2,17 @@ source [file join [file dirname [info script]] .. common procs.tcl]
 open_stage $::env(RESULTS_DIR)/3_scan_swap.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+run_hook place
 
 # first placement, for the scan order
 global_placement -density $place_density
 stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $scan_band $::env(RESULTS_DIR)/scan_chains.tsv
+
+# spine scan enable tree
+# Repair alone built the spine's SE tree for its 25,000 loads thirteen levels deep, wandering over the
+# hub, and missed setup at the SE pins. The loads are first shared out to a driver in each tile,
+# placed among them, so that repair builds shallow trees below the drivers and one across them.
+split_by_tile [[ord::get_db_block] findNet scan_enable_spine] $scan_enable_buffer $scan_enable_tile scan_enable_tile
 
 # timing-driven placement and repair
 global_placement -timing_driven -incremental -density $place_density

@@ -1,0 +1,5 @@
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_sink_cluster 24
+set clock_sink_diameter 40
+set hold_margin 10
