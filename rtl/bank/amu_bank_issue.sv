@@ -51,7 +51,7 @@ module amu_bank_issue
 
   localparam int STAGES = 3;
   localparam int CREDIT_BITS = $clog2(RSP_QUEUE_DEPTH + 1);
-  localparam int FORWARD_RUN_LIMIT = 4;
+  localparam int WRITE_RUN_LIMIT = 4;
 
   logic [SECTOR_BITS-1:0] sector [ENTRIES];
 
@@ -86,9 +86,18 @@ module amu_bank_issue
     assign alu_busy = 1'b0;
   end
 
+  // starvation bound
+  // fills count as well as forwarded atomics, because both take a write slot without a read
+  logic [2:0]         write_run;
+  logic               write_run_full;
+  logic [ENTRIES-1:0] fill;
+
+  assign write_run_full = (write_run == 3'(WRITE_RUN_LIMIT));
+  assign fill = write_class & ~needs_read;
+
   logic [ENTRIES-1:0] eligible;
 
-  assign eligible = pending & ~(needs_read & {ENTRIES{read_slot_busy}}) & ~(needs_response & {ENTRIES{!credit_ok}}) & ~(write_class & {ENTRIES{alu_busy}});
+  assign eligible = pending & ~(needs_read & {ENTRIES{read_slot_busy}}) & ~(needs_response & {ENTRIES{!credit_ok}}) & ~(write_class & {ENTRIES{alu_busy}}) & ~(fill & {ENTRIES{write_run_full}});
 
   amu_bank_age #(
     .ENTRIES(ENTRIES),
@@ -114,12 +123,11 @@ module amu_bank_issue
     end
   end
 
-  // forwarding goes first, within the starvation bound
-  logic [2:0] forward_run;
-  logic       forward_go;
-  logic       port_waiting;
+  // forwarding goes first
+  logic forward_go;
+  logic port_waiting;
 
-  assign forward_go = candidate_valid && forward_enable && credit_ok && (forward_run != 3'(FORWARD_RUN_LIMIT));
+  assign forward_go = candidate_valid && forward_enable && credit_ok && !write_run_full;
   assign port_waiting = |(pending & needs_read & {ENTRIES{credit_ok}});
 
   assign grant_forward = forward_go;
@@ -138,15 +146,15 @@ module amu_bank_issue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      forward_run <= 3'd0;
-    end else if (grant_valid && grant_forward) begin
+      write_run <= 3'd0;
+    end else if (grant_valid && grant_write && !grant_read) begin
       if (!port_waiting) begin
-        forward_run <= 3'd0;
-      end else if (forward_run != 3'(FORWARD_RUN_LIMIT)) begin
-        forward_run <= forward_run + 3'd1;
+        write_run <= 3'd0;
+      end else if (!write_run_full) begin
+        write_run <= write_run + 3'd1;
       end
     end else if ((grant_valid && grant_read) || !port_waiting) begin
-      forward_run <= 3'd0;
+      write_run <= 3'd0;
     end
   end
 
