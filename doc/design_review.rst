@@ -220,8 +220,8 @@ cases.
      - A forwarding candidate issues ahead of older requests. After four
        issues in a row that take a write slot without a read (forwarded
        atomics or fills) while a dependency-ready request that needs a read
-       waits with a response credit, no such issue is made until that request
-       has issued.
+       waits with a response credit, no such issue is made until a request
+       that needs a read has issued.
      - ``+test=contention`` (the lock holder's write among 63 spinning CAS
        answered within 200 cycles), the bank model
    * - 5

@@ -610,8 +610,8 @@ source dispatched in the same cycle, and it is counted when it leaves.
    * - A forwarding candidate and older requests of its bank
      - The candidate can issue first. A request that needs a read and waits
        only for the data-macro port is passed by at most four forwarded
-       atomics or fills in a row, and then none of them issues until it has
-       issued.
+       atomics or fills in a row, and then none of them issues until a
+       request that needs a read has issued.
    * - A reset and the traffic in flight
      - The traffic is cancelled as given under Reset. Requests taken after the
        reset are performed normally.

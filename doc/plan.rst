@@ -282,8 +282,8 @@ Forwarded atomics and fills take a write slot without a read, so a stream of
 them could hold off an older request that needs a read. Such an issue counts
 toward a run while a dependency-ready request that needs a macro read waits
 with a response credit. After four such issues in a row, the bank makes no
-forwarded or FILL issue until that request has issued. The run starts again
-whenever no such request waits.
+forwarded or FILL issue until a request that needs a read has issued. The run
+starts again whenever such a request issues or none waits.
 
 With ``ALU_LANES`` = 4 the two halves of the sector are different macros, and
 the upper half runs one cycle behind the lower half.
