@@ -563,6 +563,13 @@ does, also meets every check and the bound. The specification should say
 which of the two the bank uses, because the worst wait differs (9 or 6
 cycles in ``bank_port``) and a testbench bound must match it.
 
+The specification has since settled all three points. The bank counts fills
+in the bound (the model's ``FILL_IN_BOUND``) and issues the forwarding
+candidate first (``FORWARD_FIRST``), and an L1 flash-invalidates itself on an
+INV response to its own acquire. The rows labelled "specification" above keep
+the rules that the models were written to, and ``make model`` still expects
+the outcome recorded for each.
+
 Remote acquire. The message of a remote acquire goes to the owner, and
 nothing in the spine waits for the owner's write-back. The owner's dirty
 data reach the L2 through the named flush between the two L1s before the
