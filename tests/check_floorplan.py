@@ -9,7 +9,8 @@ import tkinter
 import tomllib
 from pathlib import Path
 
-BUFFERS = re.compile(r"^(BUF|INV|HB)")
+BUFFERS = re.compile(r"^(BUF|INV|HB|CKINV)")
+INVERTERS = re.compile(r"^(CK)?INV")
 ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
 SEQUENTIAL = re.compile(r"^(SDF|DFF)")
 
@@ -431,7 +432,7 @@ class Checker:
                 for owner, pin in loads:
                     master = self.layout.components[owner]["master"]
                     if BUFFERS.match(master) and owner in outputs:
-                        following.append((outputs[owner], inversions + master.startswith("INV")))
+                        following.append((outputs[owner], inversions + bool(INVERTERS.match(master))))
                     elif pin == "SE":
                         reached[owner] = inversions
             frontier = following
