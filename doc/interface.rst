@@ -599,8 +599,10 @@ source dispatched in the same cycle, and it is counted when it leaves.
        earlier requests of its source, not of the owner.
    * - A config request and other traffic
      - Performed after the held requests of its own source that were accepted
-       before it. Otherwise the order is not specified, also against other
-       config requests. Config requests are outside the same-sector rule.
+       before it. Config requests of one source to the registers of one bank,
+       or to the spine's, are performed in acceptance order. Otherwise the
+       order is not specified. Config requests are outside the same-sector
+       rule.
    * - A request answered with RETRY and later requests
      - The retried request has no effect. Later requests, including those of
        its source and those that waited behind it in the hold buffer, are
@@ -620,8 +622,9 @@ source dispatched in the same cycle, and it is counted when it leaves.
    * - A spine config response and the bank responses of its lane
      - Order not specified.
 
-To read back a CTRL write, wait for the write's response before sending the
-read.
+A CTRL read sent by the source of a CTRL write, after it and to the same
+bank, returns the written value. A read from another source sees it only once
+the write's response has come back.
 
 
 Reset
