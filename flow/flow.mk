@@ -19,12 +19,18 @@ export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
+# GDS merge
+KLAYOUT ?= klayout
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # levels
 BANK_DIR ?= $(BUILD)/amu_bank
 TOP_DIR ?= $(BUILD)/amu_top
 BANK_NETLIST ?= $(BANK_DIR)/synth.v
 TOP_NETLIST ?= $(TOP_DIR)/synth.v
 BANK_SDC ?= constraints/amu_bank.func.sdc
+BANK_SHIFT_SDC ?= constraints/amu_bank.shift.sdc
 TOP_SDC ?= constraints/amu_top.func.sdc
 BANK_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(SRAMS)))
 BANK_SLOW_LIBS := $(call asap7_libs,SS) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(SRAMS)))
@@ -56,11 +62,18 @@ top_env = $(call level_env,amu_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_LE
 inputs_sum = @mkdir -p $(@D)/logs; sha256sum $(filter-out FORCE,$^) > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# $(call run_stream,DEF,TOP,LEFS,EMPTY,LOG) merges the cells' layouts into the routed DEF
+run_stream = @echo "$(5:.log=)"; \
+  DESIGN_NAME=$(2) DEF_FILE=$(1) ADDITIONAL_LEFS="$(3)" GDS_EMPTY_MACROS="$(4)" GDS_FILES="$(KIT_GDS)" \
+  KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_FILE=$@ $(KLAYOUT) -zz -r $(FLOW)/common/stream_gds.py > $(5) 2>&1 \
+  || { tail -20 $(5); rm -f $@; exit 1; }
+
 # $(call run_stage,ENV,SCRIPT,LOG,EXTRA) leaves no output behind when the stage fails
 run_stage = @echo "$(3:.log=)"; \
   set -o pipefail; $(1) $(4) $(PNR) -exit -no_splash -threads $(NUM_CORES) $(2) > $(3) 2>&1 || { tail -20 $(3); rm -f $@; exit 1; }
 
 .PHONY: FORCE bank bank-floorplan bank-pdn bank-scan bank-place bank-views bank-cts bank-global-route bank-route \
+  bank-final bank-gds bank-spef bank-lef bank-liberty bank-netlist bank-sdc bank-handoff \
   top top-floorplan top-pdn top-scan top-place pictures check-floorplan check-floorplan-top clean-layout
 FORCE:
 
@@ -110,6 +123,40 @@ $(BANK_DIR)/7_route.sum: $(BANK_DIR)/6_global_route.odb $(BANK_DIR)/6_global_rou
 $(BANK_DIR)/7_route.odb $(BANK_DIR)/7_route.def &: $(BANK_DIR)/7_route.sum
 	$(call run_stage,$(bank_env),$(FLOW)/bank/route.tcl,$(BANK_DIR)/logs/7_route.log,ROUTE_STEP=detailed)
 
+$(BANK_DIR)/final.sum: $(BANK_DIR)/7_route.odb $(FLOW)/bank/final.tcl $(call settings,amu_bank,place cts route final) $(COMMON) FORCE
+	$(inputs_sum)
+$(BANK_DIR)/final.odb $(BANK_DIR)/final.def $(BANK_DIR)/final.metrics &: $(BANK_DIR)/final.sum
+	$(call run_stage,$(bank_env),$(FLOW)/bank/final.tcl,$(BANK_DIR)/logs/8_final.log)
+
+# The kit has no layout for the memories, so only they, by name, may stay empty in the merge.
+$(BANK_DIR)/final.gds.sum: $(BANK_DIR)/final.def $(FLOW)/common/stream_gds.py FORCE
+	$(inputs_sum)
+$(BANK_DIR)/final.gds: $(BANK_DIR)/final.gds.sum
+	$(call run_stream,$(BANK_DIR)/final.def,amu_bank,$(BANK_LEFS),$(SRAMS),$(BANK_DIR)/logs/9_stream.log)
+
+# hand-off views from the routed database, one session each
+BANK_HANDOFF ?= $(BANK_DIR)/handoff
+BANK_HANDOFF_LIBS := $(foreach corner,slow typical fast,$(BANK_HANDOFF)/amu_bank_$(corner).lib)
+BANK_HANDOFF_SDCS := $(BANK_HANDOFF)/amu_bank.func.sdc $(BANK_HANDOFF)/amu_bank.shift.sdc
+handoff_env = $(bank_env) HANDOFF_DIR=$(BANK_HANDOFF)
+
+$(BANK_HANDOFF)/handoff.sum: $(BANK_DIR)/final.odb $(BANK_SDC) $(BANK_SHIFT_SDC) $(FLOW)/bank/handoff.tcl \
+  $(call settings,amu_bank,final) $(COMMON) FORCE
+	$(inputs_sum)
+$(BANK_HANDOFF)/amu_bank.spef: $(BANK_HANDOFF)/handoff.sum
+	$(call run_stage,$(handoff_env),$(FLOW)/bank/handoff.tcl,$(BANK_DIR)/logs/10_spef.log,VIEW=spef)
+$(BANK_HANDOFF)/amu_bank.lef: $(BANK_HANDOFF)/handoff.sum
+	$(call run_stage,$(handoff_env),$(FLOW)/bank/handoff.tcl,$(BANK_DIR)/logs/10_lef.log,VIEW=lef)
+$(BANK_HANDOFF)/amu_bank.v: $(BANK_HANDOFF)/handoff.sum
+	$(call run_stage,$(handoff_env),$(FLOW)/bank/handoff.tcl,$(BANK_DIR)/logs/10_netlist.log,VIEW=netlist)
+$(BANK_HANDOFF_LIBS) &: $(BANK_HANDOFF)/handoff.sum $(BANK_HANDOFF)/amu_bank.spef
+	$(call run_stage,$(handoff_env),$(FLOW)/bank/handoff.tcl,$(BANK_DIR)/logs/10_liberty_slow.log,VIEW=liberty VIEW_CORNER=slow)
+	$(call run_stage,$(handoff_env),$(FLOW)/bank/handoff.tcl,$(BANK_DIR)/logs/10_liberty_typical.log,VIEW=liberty VIEW_CORNER=typical)
+	$(call run_stage,$(handoff_env),$(FLOW)/bank/handoff.tcl,$(BANK_DIR)/logs/10_liberty_fast.log,VIEW=liberty VIEW_CORNER=fast)
+$(BANK_HANDOFF_SDCS) &: $(BANK_HANDOFF)/handoff.sum $(BANK_HANDOFF)/amu_bank.spef
+	$(call run_stage,$(handoff_env),$(FLOW)/bank/handoff.tcl,$(BANK_DIR)/logs/10_sdc_func.log,VIEW=sdc VIEW_MODE=func)
+	$(call run_stage,$(handoff_env) SDC_FILE=$(BANK_SHIFT_SDC),$(FLOW)/bank/handoff.tcl,$(BANK_DIR)/logs/10_sdc_shift.log,VIEW=sdc VIEW_MODE=shift)
+
 bank-floorplan: $(BANK_DIR)/1_floorplan.odb
 bank-pdn: $(BANK_DIR)/2_pdn.odb
 bank-scan: $(BANK_DIR)/3_scan_swap.odb
@@ -118,6 +165,14 @@ bank-views: $(BANK_VIEWS)
 bank-cts: $(BANK_DIR)/5_cts.odb
 bank-global-route: $(BANK_DIR)/6_global_route.odb
 bank-route: $(BANK_DIR)/7_route.odb
+bank-final: $(BANK_DIR)/final.odb
+bank-gds: $(BANK_DIR)/final.gds
+bank-spef: $(BANK_HANDOFF)/amu_bank.spef
+bank-lef: $(BANK_HANDOFF)/amu_bank.lef
+bank-liberty: $(BANK_HANDOFF_LIBS)
+bank-netlist: $(BANK_HANDOFF)/amu_bank.v
+bank-sdc: $(BANK_HANDOFF_SDCS)
+bank-handoff: bank-gds bank-spef bank-lef bank-liberty bank-netlist bank-sdc
 bank: bank-views runs/place_amu_bank.png
 
 # top
@@ -176,4 +231,4 @@ check-floorplan-top: $(TOP_DIR)/4_place.def
 	$(call check_floorplan,$<,amu_top,$(TOP_LEFS))
 
 clean-layout:
-	rm -rf $(addprefix $(BANK_DIR)/,*.odb *.def *.sum *.metrics logs) $(addprefix $(TOP_DIR)/,*.odb *.def *.sum *.metrics logs)
+	rm -rf $(addprefix $(BANK_DIR)/,*.odb *.def *.gds *.sum *.metrics logs handoff) $(addprefix $(TOP_DIR)/,*.odb *.def *.sum *.metrics logs)

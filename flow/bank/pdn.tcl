@@ -19,14 +19,24 @@ add_pdn_connect -grid core -layers [list M2 [lindex $strap_layers 0]]
 add_pdn_connect -grid core -layers $strap_layers
 
 # macros
+# The request-buffer macros are a third as wide as the strap pitch, so the core straps cross their
+# M4 supply bars once or twice. Their own M5 straps at a fine pitch carry their current up to M6.
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend masters [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $masters] -halo [list $macro_halo $macro_halo]
+set masters [lsort -unique $masters]
+set dense [lsearch -all -inline -exact $masters $dense_macro_master]
+set plain [lsearch -all -inline -not -exact $masters $dense_macro_master]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $plain -halo [list $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers [list M4 [lindex $strap_layers 0]]
+define_pdn_grid -name dense_macros -voltage_domains CORE -macro -cells $dense -halo [list $macro_halo $macro_halo]
+add_pdn_stripe -grid dense_macros -layer [lindex $strap_layers 0] -width [lindex $strap_width 0] \
+  -spacing [lindex $strap_spacing 0] -pitch $dense_macro_strap_pitch -offset $dense_macro_strap_offset
+add_pdn_connect -grid dense_macros -layers [list M4 [lindex $strap_layers 0]]
+add_pdn_connect -grid dense_macros -layers $strap_layers
 
 pdngen
 check_supplies 1

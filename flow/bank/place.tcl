@@ -7,6 +7,11 @@ set_dont_use $dont_use_cells
 global_placement -density $place_density
 stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $scan_band $::env(RESULTS_DIR)/scan_chains.tsv
 
+# port buffers
+# The ports are buffered once the chains are stitched, because the last flop of each chain drives
+# its scan output straight.
+buffer_ports -inputs -outputs -max_utilization $max_utilization
+
 # timing-driven placement and repair
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement

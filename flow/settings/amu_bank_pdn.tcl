@@ -5,3 +5,8 @@ set strap_width {0.12 0.288}
 set strap_spacing {0.072 0.096}
 set strap_pitch {5.4 5.4}
 set strap_offset {0.3 0.513}
+
+# request-buffer macros
+set dense_macro_master fakeregfile_32x46
+set dense_macro_strap_pitch 1.08
+set dense_macro_strap_offset 0.3
