@@ -132,3 +132,113 @@ column give the paths and the reasons.
      - 0
      - 
      - `bank_route <bank_route.rst>`_
+   * - amu_bank
+     - Netlist above, now committed as c87e1a0; fill and final stage
+     - Final (filled, extracted)
+     - +23.4
+     - 0
+     - +7.4
+     - 
+     - 0
+     - 2,348
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_bank
+     - Same, grid of their own over the buffer macros
+     - Global route
+     - +19.2
+     - 0
+     - +11.2
+     - 7
+     - 
+     - 2,376
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_bank
+     - Same
+     - Detailed route
+     - +35.4
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 2,376
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_bank
+     - Same
+     - Final (filled, extracted)
+     - +35.1
+     - 0
+     - +9.4
+     - 
+     - 0
+     - 2,376
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_bank
+     - Same
+     - Sign-off, whole (FAIL)
+     - +44.3
+     - 0
+     - +10.4
+     - 
+     - 0
+     - 2,376
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_bank
+     - Same, every port buffered in placement
+     - Placement
+     - +53.4
+     - 0
+     - 
+     - 0
+     - 
+     - 2,126
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_bank
+     - Same
+     - Global route
+     - +25.0
+     - 0
+     - +9.8
+     - 9
+     - 
+     - 2,396
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_bank
+     - Same
+     - Detailed route
+     - +41.4
+     - 0
+     - +9.6
+     - 
+     - 0
+     - 2,396
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_bank
+     - Same
+     - Final (filled, extracted)
+     - +41.3
+     - 0
+     - +9.8
+     - 
+     - 0
+     - 2,396
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_bank
+     - Same
+     - Sign-off, timing group
+     - +49.0
+     - 0
+     - +6.7
+     - 
+     - 
+     - 2,396
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_bank
+     - Same
+     - Sign-off, whole, recorded (FAIL)
+     - +49.0
+     - 0
+     - +6.7
+     - 
+     - 0
+     - 2,396
+     - `bank_signoff <bank_signoff.rst>`_

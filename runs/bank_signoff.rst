@@ -1,0 +1,178 @@
+==================================
+Bank: final stages and sign-off
+==================================
+
+``amu_bank`` was rebuilt by make from synthesis to GDS on commit c87e1a0
+("Count fills in the bank's starvation bound"). Its netlist is byte for byte
+the one that the routing record's last row was built from, so the change
+moved no figure of the flow. The flow gained its final stages:
+
+- filler and decap cells of the kit's list, in all three flavours (the kit's
+  rows need the filler beside a cell to carry its implant), then the
+  router's checker run again, since decaps draw M1 inside the cells;
+- ``final.odb`` and ``final.def``, which sign-off reads;
+- ``final.gds``, merged by KLayout from the DEF and the kit's cell layouts;
+- the hand-off views from the routed database, each written in a session of
+  its own: parasitics (``amu_bank.spef``), the abstract (``amu_bank.lef``),
+  Liberty at SS, TT and FF from the SDC without ``set_driving_cell`` and with
+  the extracted parasitics, the netlist without physical cells, and the
+  constraints of both modes as applied to the routed block.
+
+The kit ships no layout for ``fakeram_256x64`` and ``fakeregfile_32x46``.
+The merge allows exactly these two masters to go without one, by name, and
+stops on any other cell that no GDS holds (tried: with only one of the two
+listed it stopped with ``1 cells have no layout in any GDS``). In the GDS each
+of the 15 memory instances is a cell of its master's name that holds only its
+LEF outline on the boundary layer (100/0): no metal, no pins and no devices.
+Sign-off therefore treats them as black boxes at their LEF pins, and DRC and
+LVS say nothing about the memories themselves.
+
+IR drop
+=======
+
+A first run of the layout and deck groups on the database that the routing
+record ended with (the same netlist, the first grid) failed the static drop,
+at a request-buffer macro::
+
+    FAIL  ir           0 of 2 items passed, 501 s
+            fail drop/VDD: 2.6161 % (at most 1.5), 18.3 mV at u_reqbuf.g_part[4].u_rf.u_macro (107.152, 26.928)
+            fail drop/VSS: 2.4619 % (at most 1.5), 17.2 mV at u_reqbuf.g_part[4].u_rf.u_macro (107.152, 26.16)
+
+Sign-off takes the memories' power from their Liberty files, 5.3 mW for each
+buffer macro and 2.7 mW for each data macro. The buffer macros are 6.08 um
+wide against a strap pitch of 5.4 um, so one or two M5 straps of each net
+crossed their eleven M4 supply bars, and the drop at the seven macros ranged
+from 11 to 18 mV with where the straps happened to fall. The data macros,
+three pitches wide, dropped 1 mV. The power grid now gives the buffer macros
+a grid of their own with M5 straps at a pitch of 1.08 um, joined to their M4
+bars and to the M6 straps. The drop fell to 0.55% (VDD) and 0.60% (VSS), its
+worst now in the top row of cells. The grid step warns that the rail just
+below four of the buffer macros has no via up over two strap pitches (one
+rail segment each); the grid and drop checks pass with it.
+
+Sign-off
+========
+
+The whole sign-off then ran on the rebuilt database
+(``build/signoff/amu_bank-full``, 12 minutes)::
+
+    SIGNOFF FAIL amu_bank (not signed off): 24 passed; failed: coverage, gatesim, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The failing items:
+
+.. code-block:: text
+
+    ERROR coverage     1 of 2 items passed, 465 s
+            error run: run test=workload of amu_tb does not pass: %Error: tb/amu_tb.sv:111: Null pointer dereferenced
+    FAIL  gatesim      0 of 24 items passed, 575 s
+            fail synth/test=workload: fails from seed1, seed2: %Error: amu_spine_hold.sv:406: Assertion failed in amu_tb.dut.u_hold.valid_mirrored: 'assert' failed.
+            (the same for all twelve tests on the synthesized and the final netlist)
+    FAIL  electrical   12 of 13 items passed, 110 s
+            fail port_buffers: 5 ports meet logic with no buffer or pad between: breq_valid, brsp_credit, scan_out[1], scan_out[2], scan_out[3]
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for amu_bank: run once with --record, and commit it
+
+``electrical`` was a miss of the flow. Repair had put buffers behind most
+ports, but two inputs went straight to their registers and the last flop of
+three scan chains drove its scan output. Placement now buffers every port
+once the chains are stitched (610 buffers). The timing group, run again on
+the rebuilt layout (``build/signoff/amu_bank-timing``), passed all eight of
+its checks, with setup at +49.0 ps and hold at +6.7 ps. The worst hold path
+is now ``breq_valid`` through its new buffer into
+``u_input.request_valid`` at FF. That margin is thin, because hold inside a
+block has been seen 4 to 6 ps worse in flat timing than alone.
+
+``gatesim`` stops at the first clock edge in every run that starts from a
+random state (seeds 1 and 2), on an assertion of the spine's hold buffer.
+That assertion is disabled only by ``spine_reset``, a register that is itself
+random until ``rst_n`` has been clocked in, so it fires before reset has
+taken effect. The runs that start from all ones and from seed 3 pass all
+twelve tests with both bank netlists. The miss lies in the spine's RTL,
+which this work does not change, and it stays listed.
+
+``coverage`` is a fault of the command's simulator. Its line-coverage build
+dereferences ``r`` in ``(r != null) ? r.data : '0`` although the condition is
+false. A ten-line module shows the same: it runs without ``--coverage-line``
+and stops with "Null pointer dereferenced" with it (Verilator 5.046). The
+plain bench build, which the bench check runs, passes all twelve runs.
+
+``record`` had no row to compare with. The closing run below was made with
+``--record``, which writes ``runs/signoff.csv``.
+
+The first whole run started while the testbench file was still being edited
+in the working tree (it was committed later as 2177760). A second whole run,
+on the final layout and with every file but the flow's as committed at
+2177760, was made with ``--record`` (``build/signoff/amu_bank-final``, 13
+minutes)::
+
+    PASS  electrical   13 of 13 items passed, 123 s
+    PASS  ir           2 of 2 items passed, 693 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL amu_bank (not signed off): 25 passed; failed: coverage, gatesim; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its coverage and gatesim items are the same as in the first run, and each
+now has a row in ``signoff/pending`` with its figure and cause. Coverage and
+gatesim were run once more with those rows (``build/signoff/amu_bank-function``),
+and both came out OPEN, with all 25 failing items under a row. No whole run
+was made with the rows in place. Every other check passed in the closing
+run, so the bank stands open and is not signed off.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - First grid
+     - Buffer-macro grid
+     - Grid and port buffers
+   * - WNS, flow, extracted (ps)
+     - +23.4
+     - +35.1
+     - +41.3
+   * - Hold, flow (ps)
+     - +7.4
+     - +9.4
+     - +9.8
+   * - Setup and hold, sign-off (ps)
+     - 
+     - +44.3 and +10.4
+     - +49.0 and +6.7
+   * - Global route overflow
+     - 17
+     - 7
+     - 9
+   * - Router violations
+     - 0
+     - 0
+     - 0
+   * - IR drop, VDD and VSS
+     - 2.62% and 2.46%
+     - 0.55% and 0.60%
+     - 0.53% and 0.59%
+   * - Cell area (um2)
+     - 2,348.0
+     - 2,376.2
+     - 2,395.7
+   * - Utilization
+     - 56.21%
+     - 56.39%
+     - 56.52%
+   * - Port buffers missing
+     - 
+     - 5
+     - 0
+
+The GDS was streamed once more after a comment in the merge script changed
+and the merge stopped writing a time stamp. KLayout's layout comparison found
+it equal in every shape to the one that the closing run checked.
+
+Not checked or only estimated:
+
+- The deck ran on 36 of the die's 170 windows of 10 um, as the command draws
+  them, and the memories have no layout to check.
+- Power and drop rest on the memories' Liberty power, not on the 4 mW and
+  1.5 mW of the specification, so both are estimates.
+- The hand-off views were only read back, in one session with the abstract,
+  the three Liberty files, the netlist, the parasitics and the functional
+  constraints. The netlist linked and gave +41.3 ps of setup at SS, as the
+  final stage did. The top still reads the placed bank's views.
+- Flat timing across both levels was not run.
