@@ -232,6 +232,7 @@ module amu_top
   amu_spine_hold u_hold (
     .clk                   (clk),
     .spine_reset           (spine_reset),
+    .port_reset            (port_reset),
     .scan_en               (scan_en),
     .beat_valid            (beat_valid),
     .insert_valid          (beat_to_hold),
@@ -288,6 +289,7 @@ module amu_top
   amu_spine_counter u_counter (
     .clk              (clk),
     .spine_reset      (spine_reset),
+    .port_reset       (port_reset),
     .increment_valid  (increment_valid),
     .increment_source (increment_source),
     .late_select      (hold_select),
@@ -306,6 +308,7 @@ module amu_top
   amu_spine_answer u_answer (
     .clk            (clk),
     .spine_reset    (spine_reset),
+    .port_reset     (port_reset),
     .load           (hold_answer_valid),
     .retry          (hold_retry),
     .lane           (hold_bank),
@@ -338,6 +341,7 @@ module amu_top
     ) u_lane (
       .clk             (clk),
       .spine_reset     (spine_reset),
+      .port_reset      (port_reset),
       .scan_en         (scan_en),
       .beat_valid      (beat_to_lane[bank]),
       .beat_sector     (beat_sector[bank*SECTOR_BITS +: SECTOR_BITS]),
@@ -385,6 +389,7 @@ module amu_top
     ) u_response (
       .clk              (clk),
       .spine_reset      (spine_reset),
+      .port_reset       (port_reset),
       .scan_en          (scan_en),
       .brsp_valid       (brsp_valid[bank]),
       .brsp_data        (brsp_data[bank*DATA_BITS +: DATA_BITS]),

@@ -3,6 +3,7 @@ module amu_spine_answer
 (
   input  logic                        clk,
   input  logic                        spine_reset,
+  input  logic                        port_reset,
 
   // a request answered by the spine itself
   input  logic                        load,
@@ -111,7 +112,7 @@ module amu_spine_answer
     end
   end
 
-  answer_loaded_when_free : assert property (@(posedge clk) disable iff (spine_reset) !load || free);
-  answer_popped_when_valid : assert property (@(posedge clk) disable iff (spine_reset) !pop || answer_valid);
+  answer_loaded_when_free : assert property (@(posedge clk) disable iff (port_reset) !load || free);
+  answer_popped_when_valid : assert property (@(posedge clk) disable iff (port_reset) !pop || answer_valid);
 
 endmodule

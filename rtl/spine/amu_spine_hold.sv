@@ -5,6 +5,7 @@ module amu_spine_hold
 ) (
   input  logic                              clk,
   input  logic                              spine_reset,
+  input  logic                              port_reset,
   input  logic                              scan_en,
 
   // beat lanes, compared with held entries and written when held
@@ -401,10 +402,10 @@ module amu_spine_hold
     end
   end
 
-  held_entries_leave_in_order : assert property (@(posedge clk) disable iff (spine_reset) !order_broken);
+  held_entries_leave_in_order : assert property (@(posedge clk) disable iff (port_reset) !order_broken);
 
-  valid_mirrored : assert property (@(posedge clk) disable iff (spine_reset) valid_mirror == valid);
+  valid_mirrored : assert property (@(posedge clk) disable iff (port_reset) valid_mirror == valid);
 
-  held_lane_finds_entry : assert property (@(posedge clk) disable iff (spine_reset) (insert_valid & ~pick_found) == '0);
+  held_lane_finds_entry : assert property (@(posedge clk) disable iff (port_reset) (insert_valid & ~pick_found) == '0);
 
 endmodule

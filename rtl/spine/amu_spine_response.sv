@@ -5,6 +5,7 @@ module amu_spine_response
 ) (
   input  logic                        clk,
   input  logic                        spine_reset,
+  input  logic                        port_reset,
   input  logic                        scan_en,
 
   // bank response port
@@ -202,8 +203,8 @@ module amu_spine_response
   end
 
   // queue range
-  queue_never_overflows : assert property (@(posedge clk) disable iff (spine_reset)
+  queue_never_overflows : assert property (@(posedge clk) disable iff (port_reset)
     !write || pop || (count != COUNT_WIDTH'(DEPTH)));
-  pop_needs_entry : assert property (@(posedge clk) disable iff (spine_reset) !pop || head_valid);
+  pop_needs_entry : assert property (@(posedge clk) disable iff (port_reset) !pop || head_valid);
 
 endmodule
