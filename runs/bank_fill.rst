@@ -1,6 +1,6 @@
-=========================================
+===================================
 Bank: fills in the starvation bound
-=========================================
+===================================
 
 The bank pipeline model (``make model``) found that fills can hold back an
 older read. A fill needs no read slot and writes in the write-back cycle, so

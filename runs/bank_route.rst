@@ -1,6 +1,6 @@
-=========================================
+======================================
 Bank clock tree and routing: first run
-=========================================
+======================================
 
 The placed ``amu_bank`` (WNS +39.2 ps, 54.51% utilization) was taken through
 the new clock tree, global routing and detailed routing stages, each with its

@@ -1,6 +1,6 @@
-==================================
+===============================
 Bank: final stages and sign-off
-==================================
+===============================
 
 ``amu_bank`` was rebuilt by make from synthesis to GDS on commit c87e1a0
 ("Count fills in the bank's starvation bound"). Its netlist is byte for byte
@@ -116,6 +116,22 @@ gatesim were run once more with those rows (``build/signoff/amu_bank-function``)
 and both came out OPEN, with all 25 failing items under a row. No whole run
 was made with the rows in place. Every other check passed in the closing
 run, so the bank stands open and is not signed off.
+
+After the closing run two causes were removed, and only their groups were
+run again:
+
+- The bench's request driver now assigns the lane fields in an if statement
+  instead of the guarded null accesses, so the coverage build runs.
+  ``--only coverage`` (``build/signoff/cov-bank``): lines 100% (231 of 231),
+  branches 98.9% (90 of 91; the one left is the else arm at
+  ``rtl/bank/amu_bank_issue.sv:153``). At the top (``build/signoff/cov-top``)
+  99.4% of lines and 98.6% of branches.
+- The spine's assertions are now disabled by ``port_reset``, which also holds
+  ``rst_n`` before it is registered. ``--only gatesim``
+  (``build/signoff/gatesim-bank``): 24 of 24 runs pass from every start. The
+  pending row for gatesim was removed.
+
+No whole run has been made since these two changes.
 
 .. list-table:: Before and after
    :header-rows: 1

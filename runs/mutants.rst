@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Mutants at the top: from 22 to 27 of 30
-=====================================
+=======================================
 
 The first mutants run at ``amu_top`` (``signoff run signoff/amu_top.toml --only
 lock,design,bench,mutants``) caught 22 of 30 mutants of the whole draw, against
@@ -45,3 +45,15 @@ reach: a beat is taken only when at least four hold entries are free, and lane
 1 takes the second free entry. The proof of that ran out of time, so the
 mutant is counted as a survivor. The four-state simulator runs and the
 coverage check were not repeated after these changes.
+
+At the bank the same changes let control mutant 102 survive (19 of 20):
+``u_hazard.alloc_onehot[15]`` stuck in the logic that sets ``needs_read``.
+From the all-ones start it only affects requests that need no read (fills,
+config, the reserved opcode) in request-buffer entry 15, and the config run
+had reached it through a CTRL write that a younger CTRL read of the same
+source then passed. The new stimulus moved the free list, so the pair no
+longer landed in entry 15. The config run now sends a CTRL write and a CTRL
+read right behind it after 18 to 34 writes to one bank, which puts the pair in
+entries 11 to 19; the read must return the written value, since config
+requests of one source to one bank keep their order. The bank is back at 30 of
+30 and 20 of 20, and the top stays at 27 of 30 and 20 of 20.

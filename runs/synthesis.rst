@@ -1,6 +1,6 @@
-====================================
+===================================
 First synthesis: size and ALU lanes
-====================================
+===================================
 
 Both levels were synthesized at the slow corner with RVT and LVT cells, the
 bank alone and the top with ``amu_bank`` as a black box, and counted with the

@@ -1,6 +1,6 @@
-===========================================
+=============================================
 Top placement: shift enable and spine density
-===========================================
+=============================================
 
 The first placement of ``amu_top`` missed the slow corner by 90.2 ps (TNS
 -971.4 ps). Besides the spine's own paths, every bank ``scan_en`` pin failed
