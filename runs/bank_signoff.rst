@@ -131,7 +131,24 @@ run again:
   (``build/signoff/gatesim-bank``): 24 of 24 runs pass from every start. The
   pending row for gatesim was removed.
 
-No whole run has been made since these two changes.
+A whole run was then made on the same layout with the RTL, bench and
+constraints of 075a8a1 (``signoff run signoff/amu_bank.toml -j 8``,
+``build/signoff/amu_bank-full2``, 16 minutes)::
+
+    PASS  slack        36 of 36 items passed, 154 s
+    PASS  coverage     3 of 3 items passed, 708 s
+    PASS  gatesim      24 of 24 items passed, 710 s
+    PASS  ir           2 of 2 items passed, 762 s
+    PASS  mutants      2 of 2 items passed, 762 s
+    PASS  drc          3 of 3 items passed, 772 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... synth_cells=13891 die_area_um2=16165 core_area_um2=15600 cell_area_um2=2395.7
+      power_mw=66.189 setup_slack_ns=0.049024 hold_slack_ns=0.006726
+    SIGNOFF PASS amu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The partition is signed off against its own budgets. What this leaves out is
+written above: the memories are black boxes to DRC and LVS, power and drop
+rest on their Liberty power, and flat timing with the top has not been run.
 
 .. list-table:: Before and after
    :header-rows: 1
