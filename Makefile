@@ -6,6 +6,7 @@ BUILD ?= build
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/netsim.mk
 include flow/flow.mk
 include model/model.mk
 
