@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/netsim.mk
 include flow/flow.mk
+include flow/timing.mk
 include flow/measure.mk
 include model/model.mk
 
