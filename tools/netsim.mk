@@ -8,7 +8,7 @@ BUILD ?= build
 NETSIM_DIR := $(BUILD)/netsim
 NETSIM_BANK_NETLIST ?= $(BUILD)/amu_bank/handoff/amu_bank.v
 NETSIM_BANK_CHAINS ?= $(BUILD)/amu_bank/scan_chains.tsv
-NETSIM_TOP_NETLIST ?= $(BUILD)/amu_top/4_place.v
+NETSIM_TOP_NETLIST ?= $(BUILD)/amu_top/final.v
 NETSIM_TOP_CHAINS ?= $(BUILD)/amu_top/scan_chains.tsv
 
 # The spine holds each bank in reset for 19 cycles at least, and one cycle of rst_n is a complete
