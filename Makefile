@@ -26,6 +26,25 @@ CI_OUT := $(BUILD)/signoff
 
 .PHONY: test ci-function ci-layout ci-early
 
+# every level from its RTL to GDS, the sign-off of each, then the project's own checks
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS := check-floorplan check-floorplan-top netsim timing-flat timing-clock timing-cases measure-bank measure-top
+
+signoff: bank-handoff top-handoff
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	for level in amu_bank amu_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level | tail -3 || status=1; \
+	  grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$$level/report.json || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
+	    echo "$$check: pass"; \
+	  else \
+	    echo "$$check: FAIL, see $(SIGNOFF_OUT)/$$check.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 test: ci-function ci-layout ci-early check-floorplan
 
 ci-function:

@@ -645,10 +645,10 @@ edge, where the invalidation pins and their output register are.
      - 30 high
      - The band registers of banks 0 and 1
    * - Band B
-     - 48 high
-     - About 1,230 wires along its length
+     - 64 high
+     - About 1,230 wires along its length, and their entry from the trunk
    * - Trunk
-     - 40 wide, 80 beside the notch
+     - 48 wide, about 88 beside the notch
      - The gap between the columns and the strip beside the notch
    * - Hub
      - 165 x 150
@@ -671,6 +671,13 @@ Band B carries the request and response buses of banks 2 and 3 (2 x 598
 signals), their credits, clock, reset and scan, about 1,230 wires, across its
 west end. M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 horizontal tracks per
 micron, so 70% use needs about 48 um. M3 stays free of other use in the trunk.
+Global routing of the first whole top showed that this is not enough. At 48 um
+and a 40 um trunk the mouth of band B, where those buses turn out of the trunk,
+asked for 150% of its tracks, because the spine's cells there take M2 and M3
+and the placer packs the mouth as densely as the hub. Band B is therefore 64 um
+high, the trunk 48 um wide, and a placement blockage keeps cells out of the
+first 32 um of band B and of the trunk beside it. The same global route then
+leaves no gcell edge short of tracks (``runs/top_route.rst``).
 
 The west column is 150 + 105 + 30 + 105 = 390 um high. The east column is 105 +
 48 + 105 = 258 um, and the notch above it takes the remaining 130 um, a third

@@ -37,9 +37,14 @@ BANK_SLOW_LIBS := $(call asap7_libs,SS) $(addprefix $(LIB_DIR)/,$(addsuffix .lib
 BANK_FAST_LIBS := $(call asap7_libs,FF) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(SRAMS)))
 BANK_TYPICAL_LIBS := $(call asap7_libs,TT) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(SRAMS)))
 BANK_VIEWS := $(BANK_DIR)/amu_bank.lef $(BANK_DIR)/amu_bank_slow.lib $(BANK_DIR)/amu_bank_typical.lib $(BANK_DIR)/amu_bank_fast.lib
-TOP_LEFS := $(BANK_DIR)/amu_bank.lef
-TOP_SLOW_LIBS := $(call asap7_libs,SS) $(BANK_DIR)/amu_bank_slow.lib
-TOP_FAST_LIBS := $(call asap7_libs,FF) $(BANK_DIR)/amu_bank_fast.lib
+# The top reads the bank's hand-off views, written from the routed bank: their clock tree paths give
+# the bank's insertion delay, which the top's tree allows for.
+BANK_HANDOFF ?= $(BANK_DIR)/handoff
+TOP_BANK_VIEWS := $(BANK_HANDOFF)/amu_bank.lef $(foreach corner,slow typical fast,$(BANK_HANDOFF)/amu_bank_$(corner).lib)
+TOP_LEFS := $(BANK_HANDOFF)/amu_bank.lef
+TOP_SLOW_LIBS := $(call asap7_libs,SS) $(BANK_HANDOFF)/amu_bank_slow.lib
+TOP_FAST_LIBS := $(call asap7_libs,FF) $(BANK_HANDOFF)/amu_bank_fast.lib
+TOP_TYPICAL_LIBS := $(call asap7_libs,TT) $(BANK_HANDOFF)/amu_bank_typical.lib
 
 COMMON := $(FLOW)/common/procs.tcl $(FLOW)/settings/platform.tcl
 STAGES := floorplan pdn scan place
@@ -54,7 +59,7 @@ hooks = $(wildcard $(foreach stage,$(2),$(FLOW_HOOKS)/$(1)_$(stage).tcl))
 level_env = DESIGN_NAME=$(1) RESULTS_DIR=$(2) NETLIST=$(3) SDC_FILE=$(4) \
   ADDITIONAL_LEFS="$(5)" SLOW_LIB_FILES="$(6)" FAST_LIB_FILES="$(7)" TYPICAL_LIB_FILES="$(8)"
 bank_env = $(call level_env,amu_bank,$(BANK_DIR),$(BANK_NETLIST),$(BANK_SDC),$(BANK_LEFS),$(BANK_SLOW_LIBS),$(BANK_FAST_LIBS),$(BANK_TYPICAL_LIBS))
-top_env = $(call level_env,amu_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_LEFS),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+top_env = $(call level_env,amu_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_LEFS),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_TYPICAL_LIBS))
 
 # A stage reruns when the sum of its inputs changes, not their dates, so an unchanged
 # checkpoint from an earlier stage stops the chain.
@@ -62,9 +67,9 @@ top_env = $(call level_env,amu_top,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC),$(TOP_LE
 inputs_sum = @mkdir -p $(@D)/logs; sha256sum $(filter-out FORCE,$^) > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# $(call run_stream,DEF,TOP,LEFS,EMPTY,LOG) merges the cells' layouts into the routed DEF
+# $(call run_stream,DEF,TOP,LEFS,EMPTY,LOG,GDS) merges the cells' and blocks' layouts into the routed DEF
 run_stream = @echo "$(5:.log=)"; \
-  DESIGN_NAME=$(2) DEF_FILE=$(1) ADDITIONAL_LEFS="$(3)" GDS_EMPTY_MACROS="$(4)" GDS_FILES="$(KIT_GDS)" \
+  DESIGN_NAME=$(2) DEF_FILE=$(1) ADDITIONAL_LEFS="$(3)" GDS_EMPTY_MACROS="$(4)" GDS_FILES="$(KIT_GDS) $(6)" \
   KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_FILE=$@ $(KLAYOUT) -zz -r $(FLOW)/common/stream_gds.py > $(5) 2>&1 \
   || { tail -20 $(5); rm -f $@; exit 1; }
 
@@ -72,7 +77,7 @@ run_stream = @echo "$(5:.log=)"; \
 run_stage = @echo "$(3:.log=)"; \
   set -o pipefail; $(1) $(4) $(PNR) -exit -no_splash -threads $(NUM_CORES) $(2) > $(3) 2>&1 || { tail -20 $(3); rm -f $@; exit 1; }
 
-.PHONY: FORCE bank bank-floorplan bank-pdn bank-scan bank-place bank-views bank-cts bank-global-route bank-route \
+.PHONY: FORCE top-cts top-global-route top-route top-eco top-final top-gds top-pins top-handoff bank-pins bank bank-floorplan bank-pdn bank-scan bank-place bank-views bank-cts bank-global-route bank-route \
   bank-final bank-gds bank-spef bank-lef bank-liberty bank-netlist bank-sdc bank-handoff \
   top top-floorplan top-pdn top-scan top-place pictures check-floorplan check-floorplan-top clean-layout
 FORCE:
@@ -135,7 +140,6 @@ $(BANK_DIR)/final.gds: $(BANK_DIR)/final.gds.sum
 	$(call run_stream,$(BANK_DIR)/final.def,amu_bank,$(BANK_LEFS),$(SRAMS),$(BANK_DIR)/logs/9_stream.log)
 
 # hand-off views from the routed database, one session each
-BANK_HANDOFF ?= $(BANK_DIR)/handoff
 BANK_HANDOFF_LIBS := $(foreach corner,slow typical fast,$(BANK_HANDOFF)/amu_bank_$(corner).lib)
 BANK_HANDOFF_SDCS := $(BANK_HANDOFF)/amu_bank.func.sdc $(BANK_HANDOFF)/amu_bank.shift.sdc
 handoff_env = $(bank_env) HANDOFF_DIR=$(BANK_HANDOFF)
@@ -172,11 +176,15 @@ bank-lef: $(BANK_HANDOFF)/amu_bank.lef
 bank-liberty: $(BANK_HANDOFF_LIBS)
 bank-netlist: $(BANK_HANDOFF)/amu_bank.v
 bank-sdc: $(BANK_HANDOFF_SDCS)
-bank-handoff: bank-gds bank-spef bank-lef bank-liberty bank-netlist bank-sdc
+$(BANK_HANDOFF)/amu_bank.pins.tsv: $(BANK_DIR)/final.def $(FLOW)/common/pins.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW)/common/pins.py --def $< --out $@
+bank-pins: $(BANK_HANDOFF)/amu_bank.pins.tsv
+bank-handoff: bank-gds bank-spef bank-lef bank-liberty bank-netlist bank-sdc bank-pins
 bank: bank-views runs/place_amu_bank.png
 
 # top
-$(TOP_DIR)/1_floorplan.sum: $(TOP_NETLIST) $(TOP_SDC) $(BANK_VIEWS) $(FLOW)/top/floorplan.tcl $(call settings,amu_top,floorplan) $(COMMON) FORCE
+$(TOP_DIR)/1_floorplan.sum: $(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_VIEWS) $(FLOW)/top/floorplan.tcl $(call settings,amu_top,floorplan) $(COMMON) FORCE
 	$(inputs_sum)
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.sum
 	$(call run_stage,$(top_env),$(FLOW)/top/floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log)
@@ -197,11 +205,59 @@ $(TOP_DIR)/4_place.sum: $(TOP_DIR)/3_scan_swap.odb $(FLOW)/top/place.tcl $(call 
 $(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.def $(TOP_DIR)/4_place.v $(TOP_DIR)/scan_chains.tsv &: $(TOP_DIR)/4_place.sum
 	$(call run_stage,$(top_env),$(FLOW)/top/place.tcl,$(TOP_DIR)/logs/4_place.log)
 
+$(TOP_DIR)/5_cts.sum: $(TOP_DIR)/4_place.odb $(FLOW)/top/cts.tcl $(call settings,amu_top,floorplan scan place cts) $(COMMON) \
+  $(call hooks,amu_top,cts) FORCE
+	$(inputs_sum)
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.sum
+	$(call run_stage,$(top_env),$(FLOW)/top/cts.tcl,$(TOP_DIR)/logs/5_cts.log)
+
+$(TOP_DIR)/6_global_route.sum: $(TOP_DIR)/5_cts.odb $(FLOW)/top/route.tcl $(call settings,amu_top,floorplan scan place cts route) \
+  $(COMMON) $(call hooks,amu_top,route) FORCE
+	$(inputs_sum)
+$(TOP_DIR)/6_global_route.odb $(TOP_DIR)/6_global_route.metrics &: $(TOP_DIR)/6_global_route.sum
+	$(call run_stage,$(top_env),$(FLOW)/top/route.tcl,$(TOP_DIR)/logs/6_global_route.log,ROUTE_STEP=global)
+
+$(TOP_DIR)/7_route.sum: $(TOP_DIR)/6_global_route.odb $(TOP_DIR)/6_global_route.metrics $(FLOW)/top/route.tcl \
+  $(call settings,amu_top,floorplan scan place cts route) $(COMMON) $(call hooks,amu_top,route) FORCE
+	$(inputs_sum)
+$(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.def &: $(TOP_DIR)/7_route.sum
+	$(call run_stage,$(top_env),$(FLOW)/top/route.tcl,$(TOP_DIR)/logs/7_route.log,ROUTE_STEP=detailed)
+
+# hold repair on the routed database, and the changed nets routed again
+$(TOP_DIR)/7_eco.sum: $(TOP_DIR)/7_route.odb $(FLOW)/top/eco.tcl $(call settings,amu_top,floorplan scan place cts route) \
+  $(COMMON) $(call hooks,amu_top,eco) FORCE
+	$(inputs_sum)
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_eco.sum
+	$(call run_stage,$(top_env),$(FLOW)/top/eco.tcl,$(TOP_DIR)/logs/7_eco.log)
+
+$(TOP_DIR)/final.sum: $(TOP_DIR)/7_eco.odb $(FLOW)/top/final.tcl $(call settings,amu_top,floorplan scan place cts route final) \
+  $(COMMON) FORCE
+	$(inputs_sum)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.metrics &: $(TOP_DIR)/final.sum
+	$(call run_stage,$(top_env),$(FLOW)/top/final.tcl,$(TOP_DIR)/logs/8_final.log)
+
+# The banks come from their own GDS; only the memories inside them stay empty.
+$(TOP_DIR)/final.gds.sum: $(TOP_DIR)/final.def $(BANK_DIR)/final.gds $(FLOW)/common/stream_gds.py FORCE
+	$(inputs_sum)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.gds.sum
+	$(call run_stream,$(TOP_DIR)/final.def,amu_top,$(TOP_LEFS),$(SRAMS),$(TOP_DIR)/logs/9_stream.log,$(BANK_DIR)/final.gds)
+
+$(TOP_DIR)/amu_top.pins.tsv: $(TOP_DIR)/final.def $(FLOW)/common/pins.py
+	$(PYTHON) $(FLOW)/common/pins.py --def $< --out $@
+
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
 top-scan: $(TOP_DIR)/3_scan_swap.odb
 top-place: $(TOP_DIR)/4_place.odb
-top: top-place runs/place_amu_top.png
+top-cts: $(TOP_DIR)/5_cts.odb
+top-global-route: $(TOP_DIR)/6_global_route.odb
+top-route: $(TOP_DIR)/7_route.odb
+top-eco: $(TOP_DIR)/7_eco.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
+top-pins: $(TOP_DIR)/amu_top.pins.tsv
+top-handoff: top-gds top-pins
+top: top-gds runs/place_amu_top.png
 
 # pictures
 runs/place_%.png: $(BUILD)/%/4_place.def $(FLOW)/common/picture.tcl
@@ -231,4 +287,4 @@ check-floorplan-top: $(TOP_DIR)/4_place.def
 	$(call check_floorplan,$<,amu_top,$(TOP_LEFS))
 
 clean-layout:
-	rm -rf $(addprefix $(BANK_DIR)/,*.odb *.def *.gds *.sum *.metrics logs handoff) $(addprefix $(TOP_DIR)/,*.odb *.def *.sum *.metrics logs)
+	rm -rf $(addprefix $(BANK_DIR)/,*.odb *.def *.gds *.sum *.metrics logs handoff) $(addprefix $(TOP_DIR)/,*.odb *.def *.gds *.sum *.metrics final.v final.spef logs)

@@ -16,9 +16,9 @@ sdc = ["constraints/amu_top.shift.sdc"]
 
 [[macro]]
 name = "amu_bank"
-lef = "build/amu_bank/amu_bank.lef"
+lef = "build/amu_bank/handoff/amu_bank.lef"
 gds = "build/amu_bank/final.gds"
-lib = { slow = "build/amu_bank/amu_bank_slow.lib", typical = "build/amu_bank/amu_bank_typical.lib", fast = "build/amu_bank/amu_bank_fast.lib" }
+lib = { slow = "build/amu_bank/handoff/amu_bank_slow.lib", typical = "build/amu_bank/handoff/amu_bank_typical.lib", fast = "build/amu_bank/handoff/amu_bank_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

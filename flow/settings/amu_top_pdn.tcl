@@ -7,6 +7,7 @@ set strap_pitch {5.4 5.4}
 set strap_offset {0.3 0.513}
 set mesh_layers {M8 M9}
 set mesh_width {1.6 1.6}
-set mesh_spacing {0.8 0.8}
+# Straps of 1.6 um on M8 and M9 need 1.0 um to their neighbours along runs over 1.8 um.
+set mesh_spacing {1.2 1.2}
 set mesh_pitch {21.6 21.6}
 set mesh_offset {2.0 2.0}

@@ -91,6 +91,14 @@ foreach item $banks {
 }
 check_macros [dict values $macro_orientations]
 
+# band B's mouth
+# Every wire to banks 2 and 3 enters band B between the trunk and the first tens of microns of the
+# band, so the placer keeps its cells out of that box and leaves the tracks to those wires.
+set mouth [list [expr {$margin + $bank_width}] [expr {$margin + $bank_height}] \
+  [expr {$east + $mouth_depth}] [expr {$notch_y - $margin - $bank_height}]]
+set keepout [odb::dbBlockage_create $block {*}[lmap value $mouth {dbu $value}]]
+$keepout setSoft
+
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -114,7 +122,8 @@ proc ports_matching {patterns} {
 }
 
 # The placer puts pins only on the outer edges, so the notch's pins are placed one by one, each
-# on a track and reaching in from the edge.
+# on a track at the layer's own width. The router counts the notch as a wide obstruction, which
+# asks 72 nm of spacing, so each pin stops two track pitches short of its edge.
 set notch_pins [lsort -dictionary [ports_matching $notch_ports]]
 set step [expr {($notch_height - 2 * $margin) / ([llength $notch_pins] + 1)}]
 set index 1
@@ -123,7 +132,9 @@ foreach port $notch_pins {
   set grid [[$block findTrackGrid [$tech findLayer $layer]] getGridY]
   set want [dbu [expr {$notch_y + $margin + $index * $step}]]
   set y [microns [lindex $grid [lsearch -integer -sorted -bisect $grid $want]]]
-  place_pin -pin_name $port -layer $layer -location [list [expr {$notch_x - 0.15}] $y] -pin_size {0.3 0.048}
+  set wire [microns [[$tech findLayer $layer] getWidth]]
+  set gap [expr {2 * [track_pitch $layer]}]
+  place_pin -pin_name $port -layer $layer -location [list [expr {$notch_x - $gap - 0.15}] $y] -pin_size [list 0.3 $wire]
   incr index
 }
 place_pin -pin_name clk -layer [lindex $request_layers 0] -location [list 0 [expr {$hub_top - 2 * $margin}]] -force_to_die_boundary
