@@ -565,7 +565,7 @@ proc split_by_tile {net master tile prefix} {
   set drivers {}
   dict for {key loads} $groups {
     set name ${prefix}_[join $key _]
-    set driver [odb::dbInst_create $block $master $name]
+    set driver [odb::dbInst_create $block $master ${name}_buffer]
     set output [odb::dbNet_create $block $name]
     set x 0
     set y 0

@@ -30,7 +30,7 @@ foreach iterm [$enable getITerms] {
 set pin [[lindex [[$block findBTerm $scan_enable_port] getBPins] 0] getBBox]
 set pin_x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
 set pin_y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-set spine_root [odb::dbInst_create $block $buffer scan_enable_spine]
+set spine_root [odb::dbInst_create $block $buffer scan_enable_spine_buffer]
 set spine_net [odb::dbNet_create $block scan_enable_spine]
 foreach iterm $spine_loads {
   $iterm disconnect
@@ -40,7 +40,7 @@ foreach iterm $spine_loads {
 [$spine_root findITerm Y] connect $spine_net
 place_near $spine_root $pin_x $pin_y
 
-set root [odb::dbInst_create $block $buffer scan_enable_banks]
+set root [odb::dbInst_create $block $buffer scan_enable_banks_buffer]
 set root_net [odb::dbNet_create $block scan_enable_banks]
 [$root findITerm A] connect $enable
 [$root findITerm Y] connect $root_net
@@ -70,7 +70,7 @@ dict for {pair iterms} $pairs {
   set index 1
   foreach point [repeater_points $path $scan_enable_step $macros] {
     set name scan_enable_banks_${pair}_$index
-    set repeater [odb::dbInst_create $block $buffer $name]
+    set repeater [odb::dbInst_create $block $buffer ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$repeater findITerm A] connect $previous
     [$repeater findITerm Y] connect $net
