@@ -44,6 +44,12 @@ def main():
         figures.judge(f"IR drop on {net}", f"{percent:.3f}% of {measured['supply_v']:g} V at {measured['power_mw']:.1f} mW",
                       f"{limit:g}%", percent <= limit)
 
+    for name, value in sorted(measured.items()):
+        if name.startswith("macro_drop_mv_"):
+            net = name.removeprefix("macro_drop_mv_")
+            print(f"{args.level} IR drop on {net} at the node that draws a macro's current: "
+                  f"{100.0 * value / 1000.0 / measured['supply_v']:.3f}% (not judged, a single node per macro)")
+
     # The two worst drops are added as if they met at one cell of a partition, which bounds every cell.
     if args.inner:
         inner_level, inner_path, inner_limits = args.inner

@@ -48,21 +48,39 @@ foreach net [$block getNets] {
     GROUND { set_pdnsim_net_voltage -net [$net getName] -voltage 0 }
   }
 }
+# The analysis draws a macro's whole current at a single node of it, whose voltage says little of
+# the drop at its supply pins, so macros are kept apart from the cells.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
 foreach net [$block getNets] {
   set type [$net getSigType]
   if {$type ni {POWER GROUND}} continue
   set name [$net getName]
   analyze_power_grid -net $name -voltage_file $out/$name.voltage.csv
   set worst [expr {$type eq "POWER" ? $volts : 0.0}]
+  set worst_macro $worst
   set in [open $out/$name.voltage.csv]
   gets $in
   while {[gets $in line] >= 0} {
-    set voltage [lindex [split $line ,] end]
-    set worst [expr {$type eq "POWER" ? min($worst, $voltage) : max($worst, $voltage)}]
+    set fields [split $line ,]
+    set voltage [lindex $fields end]
+    if {[lindex $fields 0] in $macros} {
+      set worst_macro [expr {$type eq "POWER" ? min($worst_macro, $voltage) : max($worst_macro, $voltage)}]
+    } else {
+      set worst [expr {$type eq "POWER" ? min($worst, $voltage) : max($worst, $voltage)}]
+    }
   }
   close $in
   set drop [expr {$type eq "POWER" ? $volts - $worst : $worst}]
   puts $figures "drop_mv_$name\t[format %.3f [expr {$drop * 1000}]]"
+  if {[llength $macros]} {
+    set drop [expr {$type eq "POWER" ? $volts - $worst_macro : $worst_macro}]
+    puts $figures "macro_drop_mv_$name\t[format %.3f [expr {$drop * 1000}]]"
+  }
 }
 puts $figures "supply_v\t$volts"
 
