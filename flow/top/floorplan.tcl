@@ -68,6 +68,9 @@ foreach item $banks {
     set x $east
     set y [expr {$index == 2 ? $notch_y - $margin - $bank_height : $margin}]
   }
+  # A bank edge off the row grid left a row half under its halo, whose rail no strap reached
+  # (1.5% of drop on VDD there), so every bank and its halo stand on whole rows.
+  set y [snap $y $row_height $margin]
   place_macro -macro_name $name -location [list $x $y] -orientation [dict get $macro_orientations $name] -exact
   # mirrored copies reverse the pin order, so each copy is moved onto the M5 tracks by its own pins
   foreach iterm [$inst getITerms] {
