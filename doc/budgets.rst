@@ -117,6 +117,12 @@ to a junction in band A over bank 1 on M7, with a ``BUFx12f`` about every
 The straight length of a band port is the 48 um of band B, the wider band, and
 50 um along it.
 
+Band B was widened to 64 um and the trunk to 48 um after the first global route
+of the whole top (see the specification's floorplan). The budgets were kept. In
+the flat timing of the routed top at the slow corner, paths into the banks keep
+80 to 137 ps of setup slack and paths out of them 86 to 192 ps
+(``make timing-flat``, ``runs/top_route.rst``).
+
 
 Budgets
 =======

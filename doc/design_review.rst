@@ -131,8 +131,9 @@ partial or missing, the table says so.
      - Bands are sized from their wire count, band B to 48 um at 70% use. The
        lanes of banks 0 and 1 cross bank 1 on M7 into band A, and M3 stays free
        in the trunk.
-     - Partial. ``amu_top`` placement builds band B at 48 um. Congestion in
-       band B is not checked until the top is routed.
+     - ``amu_top`` global and detailed routing. At 48 um the mouth of band B
+       asked for 150% of its tracks; band B is now 64 um, the trunk 48 um and
+       the mouth kept free of cells, and the top routes with 0 violations.
    * - 11
      - The notch was 165 x 70 um, 0.45 of the width by 0.23 of the height,
        against about a third by a third.

@@ -700,6 +700,60 @@ utilization, counting cells, taps and macros over the core, and the top outline
 then follows from it with the band and trunk widths above. The placed outlines
 and utilization of ``amu_bank`` and ``amu_top`` are in the run records.
 
+Outlines
+--------
+
+The outlines were fixed at RTL freeze from the frozen netlists (synthesis of
+the frozen RTL, ``ALU_LANES`` = 8).
+
+The bank core is as wide as its macro row, four facing pairs of 16.722 um
+macros with a 7.02 um pin channel in each pair and 1.08 um between pairs, which
+is 165.078 um on the site grid. Its height carries 54% of the core:
+
+.. list-table:: Bank outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area or size
+   * - Standard cells after the scan swap (13,891 cells)
+     - 1,984 um2
+   * - Macros (8 data, 7 request buffer)
+     - 6,333 um2
+   * - Tap cells (3,023)
+     - 88 um2
+   * - Core at 54%
+     - 15,565 um2, 94.29 um high, rounded up to 94.5 um (pairs of rows)
+   * - Core
+     - 165.078 x 94.500 um
+   * - Die (1.08 um margin)
+     - 167.238 x 96.660 um, 16,165 um2
+
+Clock tree, repair and hold buffers then raised the routed bank to 56.5%
+(``make measure-utilization``).
+
+The top is built from four bank outlines. Its width is two banks, the 48 um
+trunk and the margins (384.642 um on the site grid). The east column holds
+bank 3, band B of 64 um and bank 2 with the margins, 259.48 um, and the notch
+above it is a third of the height, so the die is 389.34 um high (pairs of
+rows). The notch is 128.088 x 129.860 um. The hub below bank 1 is 164.94 um
+high and band A 30 um.
+
+.. list-table:: Top outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - Die
+     - 384.642 x 389.340 um less the notch, 133,123 um2
+   * - Notch (north-east corner)
+     - 128.088 x 129.860 um
+   * - Banks
+     - four of 167.238 x 96.660 um, 64,661 um2
+   * - Spine (die less banks and margins)
+     - about 66,000 um2, 56% of the core used after routing with the banks counted
+
 
 Clocking
 ========
@@ -826,38 +880,38 @@ Targets
      - Sign-off timing, bank
    * - Flat timing
      - Both corners, parasitics of both levels
-     - Flat timing script
+     - ``make timing-flat``
    * - Cells
      - About 22,000 per bank and 15,000 for the spine as first planned,
        ceilings 44,000 and 30,000
      - Sign-off size
    * - Partition utilization
      - 54%, which fixes the bank outline at RTL freeze
-     - Floorplan check script
+     - ``make measure-utilization``
    * - Plain channels
      - At most 12 um
-     - Floorplan check script
+     - ``make check-floorplan-top``, ``make measure-channels``
    * - Routing layers
      - Bank M1 to M6. Top up to M7, over banks on M7 only. M8 and M9 for supply
-     - Sign-off routing, floorplan check script
+     - Sign-off routing, ``make measure-layers-bank`` and ``measure-layers-top``
    * - SLVT cells
      - At most 25% of the cells at each level
-     - Netlist check script
+     - ``make measure-slvt-bank`` and ``measure-slvt-top``
    * - Static IR drop
      - 3% per rail, 1.5% bank and 1.5% top
-     - Sign-off IR drop
+     - Sign-off IR drop of each level, ``make measure-ir-top`` for the shares
    * - Latency
      - At most 13 cycles, uncontended, at the farthest bank
-     - Testbench, ``FIGURE latency_cycles``
+     - Testbench, ``FIGURE latency_cycles``, judged by the sign-off's goals
    * - Throughput
      - Two atomics per cycle, sustained
-     - Testbench, ``FIGURE atomics_per_kcycle``
+     - Testbench, ``FIGURE atomics_per_kcycle``, judged by the sign-off's goals
    * - Scan
      - Every chain shifts
-     - Scan shift simulation
+     - Scan shift simulation, ``make netsim``
    * - Reset
      - No control output unknown after reset
-     - Four-state simulation
+     - Four-state simulation of the netlists, ``make netsim``
 
 Figures that rest on the SRAM models are estimates. The data and
 request-buffer macros have an abstract outline and a typical-only timing view,

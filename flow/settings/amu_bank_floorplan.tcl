@@ -1,6 +1,6 @@
 set core_utilization 54
-# empty until RTL freeze, when the height derived from the utilization is written here
-set core_height {}
+# fixed at RTL freeze: 54% of the core for the frozen netlist's cells, taps and macros
+set core_height 94.5
 set core_margin 1.08
 set macro_halo 1.08
 set data_macro_master fakeram_256x64
