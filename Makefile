@@ -47,9 +47,18 @@ signoff: bank-handoff top-handoff
 
 test: ci-function ci-layout ci-early check-floorplan
 
+# Coverage runs from RTL freeze on. The two levels run side by side, each with its own jobs.
+CI_FUNCTION := lock,design,bench,mutants,coverage
+
 ci-function:
-	$(SIGNOFF) run signoff/amu_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci-bank-function
-	$(SIGNOFF) run signoff/amu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci-top-function
+	@mkdir -p $(CI_OUT); \
+	$(SIGNOFF) run signoff/amu_bank.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci-bank-function \
+	  > $(CI_OUT)/ci-bank-function.log 2>&1 & bank=$$!; \
+	$(SIGNOFF) run signoff/amu_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci-top-function \
+	  > $(CI_OUT)/ci-top-function.log 2>&1; top=$$?; \
+	wait $$bank; bank=$$?; \
+	cat $(CI_OUT)/ci-bank-function.log $(CI_OUT)/ci-top-function.log; \
+	exit $$(( bank || top ))
 
 ci-layout: bank-place
 	$(MAKE) eq-bank NETLIST=$(BUILD)/amu_bank/4_place.v
