@@ -11,3 +11,8 @@ set mesh_width {1.6 1.6}
 set mesh_spacing {1.2 1.2}
 set mesh_pitch {21.6 21.6}
 set mesh_offset {2.0 2.0}
+set spine_strap_layer M7
+set spine_strap_width 0.544
+set spine_strap_spacing 0.288
+set spine_strap_pitch 10.8
+set spine_strap_offset 1.0

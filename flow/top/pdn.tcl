@@ -14,12 +14,17 @@ foreach layer [concat $strap_layers $mesh_layers] width [concat $strap_width $me
     spacing [concat $strap_spacing $mesh_spacing] pitch [concat $strap_pitch $mesh_pitch] offset [concat $strap_offset $mesh_offset] {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
+# M7 straps over the spine carry the mesh down to M6. Stacked vias from M6 to M9 alone fed the
+# hub only where no M8 strap of the other supply stood in the way, and its top rows dropped 2.4%.
+# The core grid stops at the banks' halos, so M7 stays free over the banks.
+add_pdn_stripe -grid core -layer $spine_strap_layer -width $spine_strap_width -spacing $spine_strap_spacing \
+  -pitch $spine_strap_pitch -offset $spine_strap_offset -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 [lindex $strap_layers 0]]
 add_pdn_connect -grid core -layers $strap_layers
-# M6 reaches the mesh through stacked vias alone, so that M7 stays free for signals over the banks.
 # The cut pitches keep the V6 and V8 arrays to the deck's spacing.
-add_pdn_connect -grid core -layers [list [lindex $strap_layers 1] [lindex $mesh_layers 1]] -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers [list [lindex $strap_layers 1] $spine_strap_layer] -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers [list $spine_strap_layer [lindex $mesh_layers 0]]
 add_pdn_connect -grid core -layers $mesh_layers -cut_pitch {0.114 0.114}
 
 # banks, fed from the mesh at their M6 pins

@@ -18,6 +18,69 @@ split_by_tile [[ord::get_db_block] findNet scan_enable_spine] $scan_enable_buffe
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# scan enable fanout
+# Repair leaves some nets of the SE tree with up to 58 loads, where its drivers still meet the slew
+# limit. Each such net is shared out over more drivers, by position, so that none drives more
+# than the tree's fanout limit.
+proc scan_enable_nets {port} {
+  set nets {}
+  set frontier [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getType] eq "CORE" && [llength [$inst getITerms]] <= 4} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+            lappend frontier [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+set master [[ord::get_db] findMaster $scan_enable_buffer]
+set shared 0
+foreach net [scan_enable_nets $scan_enable_port] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $scan_enable_fanout} continue
+  set groups [expr {int(ceil(double([llength $loads]) / $scan_enable_fanout))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set loads [lsort -integer -index 1 $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set name "[$net getName]_share_$group"
+    set driver [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer]
+    set output [odb::dbNet_create [ord::get_db_block] $name]
+    set x 0
+    set y 0
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    foreach load $members {
+      lassign $load iterm load_x load_y
+      $iterm disconnect
+      $iterm connect $output
+      incr x $load_x
+      incr y $load_y
+    }
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $output
+    $driver setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $driver setPlacementStatus PLACED
+  }
+  incr shared
+}
+puts "scan enable: $shared nets shared out to at most $scan_enable_fanout loads"
+estimate_parasitics -placement
+repair_design
 detailed_placement
 improve_placement
 repair_timing -setup -skip_pin_swap
