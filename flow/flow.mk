@@ -116,22 +116,22 @@ $(BANK_DIR)/5_cts.sum: $(BANK_DIR)/4_place.odb $(FLOW)/bank/cts.tcl $(call setti
 $(BANK_DIR)/5_cts.odb: $(BANK_DIR)/5_cts.sum
 	$(call run_stage,$(bank_env),$(FLOW)/bank/cts.tcl,$(BANK_DIR)/logs/5_cts.log)
 
-$(BANK_DIR)/6_global_route.sum: $(BANK_DIR)/5_cts.odb $(FLOW)/bank/route.tcl $(call settings,amu_bank,place cts route) $(COMMON) FORCE
+$(BANK_DIR)/6_global_route.sum: $(BANK_DIR)/5_cts.odb $(FLOW)/common/route.tcl $(call settings,amu_bank,floorplan place cts route) $(COMMON) FORCE
 	$(inputs_sum)
 $(BANK_DIR)/6_global_route.odb $(BANK_DIR)/6_global_route.metrics &: $(BANK_DIR)/6_global_route.sum
-	$(call run_stage,$(bank_env),$(FLOW)/bank/route.tcl,$(BANK_DIR)/logs/6_global_route.log,ROUTE_STEP=global)
+	$(call run_stage,$(bank_env),$(FLOW)/common/route.tcl,$(BANK_DIR)/logs/6_global_route.log,ROUTE_STEP=global)
 
 # Detailed routing starts only from a global route within the overflow limit of the route settings.
-$(BANK_DIR)/7_route.sum: $(BANK_DIR)/6_global_route.odb $(BANK_DIR)/6_global_route.metrics $(FLOW)/bank/route.tcl \
+$(BANK_DIR)/7_route.sum: $(BANK_DIR)/6_global_route.odb $(BANK_DIR)/6_global_route.metrics $(FLOW)/common/route.tcl \
   $(call settings,amu_bank,place cts route) $(COMMON) FORCE
 	$(inputs_sum)
 $(BANK_DIR)/7_route.odb $(BANK_DIR)/7_route.def &: $(BANK_DIR)/7_route.sum
-	$(call run_stage,$(bank_env),$(FLOW)/bank/route.tcl,$(BANK_DIR)/logs/7_route.log,ROUTE_STEP=detailed)
+	$(call run_stage,$(bank_env),$(FLOW)/common/route.tcl,$(BANK_DIR)/logs/7_route.log,ROUTE_STEP=detailed)
 
-$(BANK_DIR)/final.sum: $(BANK_DIR)/7_route.odb $(FLOW)/bank/final.tcl $(call settings,amu_bank,place cts route final) $(COMMON) FORCE
+$(BANK_DIR)/final.sum: $(BANK_DIR)/7_route.odb $(FLOW)/common/final.tcl $(call settings,amu_bank,place cts route) $(FLOW)/settings/final.tcl $(COMMON) FORCE
 	$(inputs_sum)
 $(BANK_DIR)/final.odb $(BANK_DIR)/final.def $(BANK_DIR)/final.metrics &: $(BANK_DIR)/final.sum
-	$(call run_stage,$(bank_env),$(FLOW)/bank/final.tcl,$(BANK_DIR)/logs/8_final.log)
+	$(call run_stage,$(bank_env),$(FLOW)/common/final.tcl,$(BANK_DIR)/logs/8_final.log)
 
 # The kit has no layout for the memories, so only they, by name, may stay empty in the merge.
 $(BANK_DIR)/final.gds.sum: $(BANK_DIR)/final.def $(FLOW)/common/stream_gds.py FORCE
@@ -145,7 +145,7 @@ BANK_HANDOFF_SDCS := $(BANK_HANDOFF)/amu_bank.func.sdc $(BANK_HANDOFF)/amu_bank.
 handoff_env = $(bank_env) HANDOFF_DIR=$(BANK_HANDOFF)
 
 $(BANK_HANDOFF)/handoff.sum: $(BANK_DIR)/final.odb $(BANK_SDC) $(BANK_SHIFT_SDC) $(FLOW)/bank/handoff.tcl \
-  $(call settings,amu_bank,final) $(COMMON) FORCE
+  $(FLOW)/settings/final.tcl $(COMMON) FORCE
 	$(inputs_sum)
 $(BANK_HANDOFF)/amu_bank.spef: $(BANK_HANDOFF)/handoff.sum
 	$(call run_stage,$(handoff_env),$(FLOW)/bank/handoff.tcl,$(BANK_DIR)/logs/10_spef.log,VIEW=spef)
@@ -211,17 +211,17 @@ $(TOP_DIR)/5_cts.sum: $(TOP_DIR)/4_place.odb $(FLOW)/top/cts.tcl $(call settings
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.sum
 	$(call run_stage,$(top_env),$(FLOW)/top/cts.tcl,$(TOP_DIR)/logs/5_cts.log)
 
-$(TOP_DIR)/6_global_route.sum: $(TOP_DIR)/5_cts.odb $(FLOW)/top/route.tcl $(call settings,amu_top,floorplan scan place cts route) \
+$(TOP_DIR)/6_global_route.sum: $(TOP_DIR)/5_cts.odb $(FLOW)/common/route.tcl $(call settings,amu_top,floorplan scan place cts route) \
   $(COMMON) $(call hooks,amu_top,route) FORCE
 	$(inputs_sum)
 $(TOP_DIR)/6_global_route.odb $(TOP_DIR)/6_global_route.metrics &: $(TOP_DIR)/6_global_route.sum
-	$(call run_stage,$(top_env),$(FLOW)/top/route.tcl,$(TOP_DIR)/logs/6_global_route.log,ROUTE_STEP=global)
+	$(call run_stage,$(top_env),$(FLOW)/common/route.tcl,$(TOP_DIR)/logs/6_global_route.log,ROUTE_STEP=global)
 
-$(TOP_DIR)/7_route.sum: $(TOP_DIR)/6_global_route.odb $(TOP_DIR)/6_global_route.metrics $(FLOW)/top/route.tcl \
+$(TOP_DIR)/7_route.sum: $(TOP_DIR)/6_global_route.odb $(TOP_DIR)/6_global_route.metrics $(FLOW)/common/route.tcl \
   $(call settings,amu_top,floorplan scan place cts route) $(COMMON) $(call hooks,amu_top,route) FORCE
 	$(inputs_sum)
 $(TOP_DIR)/7_route.odb $(TOP_DIR)/7_route.def &: $(TOP_DIR)/7_route.sum
-	$(call run_stage,$(top_env),$(FLOW)/top/route.tcl,$(TOP_DIR)/logs/7_route.log,ROUTE_STEP=detailed)
+	$(call run_stage,$(top_env),$(FLOW)/common/route.tcl,$(TOP_DIR)/logs/7_route.log,ROUTE_STEP=detailed)
 
 # hold repair on the routed database, and the changed nets routed again
 $(TOP_DIR)/7_eco.sum: $(TOP_DIR)/7_route.odb $(FLOW)/top/eco.tcl $(call settings,amu_top,floorplan scan place cts route) \
@@ -230,11 +230,11 @@ $(TOP_DIR)/7_eco.sum: $(TOP_DIR)/7_route.odb $(FLOW)/top/eco.tcl $(call settings
 $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/7_eco.sum
 	$(call run_stage,$(top_env),$(FLOW)/top/eco.tcl,$(TOP_DIR)/logs/7_eco.log)
 
-$(TOP_DIR)/final.sum: $(TOP_DIR)/7_eco.odb $(FLOW)/top/final.tcl $(call settings,amu_top,floorplan scan place cts route final) \
+$(TOP_DIR)/final.sum: $(TOP_DIR)/7_eco.odb $(FLOW)/common/final.tcl $(call settings,amu_top,floorplan scan place cts route) $(FLOW)/settings/final.tcl \
   $(COMMON) FORCE
 	$(inputs_sum)
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.metrics &: $(TOP_DIR)/final.sum
-	$(call run_stage,$(top_env),$(FLOW)/top/final.tcl,$(TOP_DIR)/logs/8_final.log)
+	$(call run_stage,$(top_env),$(FLOW)/common/final.tcl,$(TOP_DIR)/logs/8_final.log)
 
 # The banks come from their own GDS; only the memories inside them stay empty.
 $(TOP_DIR)/final.gds.sum: $(TOP_DIR)/final.def $(BANK_DIR)/final.gds $(FLOW)/common/stream_gds.py FORCE
@@ -265,7 +265,13 @@ runs/place_%.png: $(BUILD)/%/4_place.def $(FLOW)/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ ADDITIONAL_LEFS="$(BANK_LEFS) $(if $(findstring amu_top,$*),$(TOP_LEFS))" \
 	  HIDE_LAYERS="M1 V1 M2 V2 $(if $(findstring amu_top,$*),V4 M5 V5 M6 V6 V7 M8 V8 M9)" \
 	  $(OPENROAD) -exit -no_splash -gui $(FLOW)/common/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
-pictures: runs/place_amu_bank.png runs/place_amu_top.png
+# the routed top with its signal layers, supply meshes hidden
+runs/route_amu_top.png: $(TOP_DIR)/final.def $(FLOW)/common/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ ADDITIONAL_LEFS="$(BANK_LEFS) $(TOP_LEFS)" \
+	  HIDE_LAYERS="M1 V1 V2 V3 V4 V5 V6 V7 M8 V8 M9" \
+	  $(OPENROAD) -exit -no_splash -gui $(FLOW)/common/picture.tcl > $(TOP_DIR)/logs/picture_route.log 2>&1
+pictures: runs/place_amu_bank.png runs/place_amu_top.png runs/route_amu_top.png
 
 # floorplan and scan targets
 check_floorplan = $(PYTHON) tests/check_floorplan.py --def $(1) \
@@ -287,4 +293,4 @@ check-floorplan-top: $(TOP_DIR)/4_place.def
 	$(call check_floorplan,$<,amu_top,$(TOP_LEFS))
 
 clean-layout:
-	rm -rf $(addprefix $(BANK_DIR)/,*.odb *.def *.gds *.sum *.metrics logs handoff) $(addprefix $(TOP_DIR)/,*.odb *.def *.gds *.sum *.metrics final.v final.spef logs)
+	rm -rf $(addprefix $(BANK_DIR)/,*.odb *.def *.gds *.sum *.metrics final.v final.spef logs handoff) $(addprefix $(TOP_DIR)/,*.odb *.def *.gds *.sum *.metrics final.v final.spef logs)

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. common procs.tcl]
 read_settings
-source [file join $::flow_dir settings $::env(DESIGN_NAME)_final.tcl]
+source [file join $::flow_dir settings final.tcl]
 set_thread_count $::env(NUM_CORES)
 set view $::env(VIEW)
 set name $::env(DESIGN_NAME)

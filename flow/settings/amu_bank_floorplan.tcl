@@ -18,3 +18,4 @@ set slice_ports {breq_data brsp_data}
 set slice_byte_ports {breq_be}
 set center_ports {rst_n clk scan_en}
 set control_ports {breq_valid breq_sector breq_op breq_wide breq_source brsp_source breq_tag brsp_tag breq_count brsp_count breq_inv brsp_inv breq_inv_l1 brsp_inv_l1 brsp_status brsp_valid breq_credit brsp_credit}
+set macro_check {R0 MY}

@@ -24,3 +24,4 @@ set bank_scan_ports {scan_in* scan_out*}
 set west_ports {req_* clk rst_n scan_*}
 set south_ports {rsp_*}
 set notch_ports {inv_*}
+set macro_check {R0 MX MY R180}

@@ -6,3 +6,4 @@ set route_iterations 64
 # edge short of tracks, and detailed routing clears them; the limit stops a run far beyond that.
 set route_overflow_limit 800
 set eco_hold_margin 3
+set routed_stage 7_eco

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. common procs.tcl]
 set ::clock_tree_built 1
-open_stage $::env(RESULTS_DIR)/7_eco.odb {slow fast}
-source [file join $::flow_dir settings $::env(DESIGN_NAME)_final.tcl]
+read_settings
+open_stage $::env(RESULTS_DIR)/$routed_stage.odb {slow fast}
+source [file join $::flow_dir settings final.tcl]
 set_propagated_clock [all_clocks]
 
 # filler and decap
@@ -10,6 +11,7 @@ check_placement
 global_connect
 check_supplies
 
+# Decaps draw M1 inside the cells, so the routing is checked again beside them.
 file mkdir $::env(RESULTS_DIR)/reports
 drt::check_drc -output_file $::env(RESULTS_DIR)/reports/8_final_drc.rpt
 
@@ -20,10 +22,11 @@ write_verilog -remove_cells $physical_cells $::env(RESULTS_DIR)/final.v
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_stage 8_final
 
-# parasitics of the spine for timing across the hierarchy
+# parasitics for timing across the hierarchy
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/final.spef
 
+# fill stays out of the cell count and area
 set metrics [stage_metrics]
 set fill 0
 set fill_area 0.0

@@ -14,6 +14,8 @@ if {$step eq "global"} {
   global_route -congestion_report_file $::env(RESULTS_DIR)/reports/6_congestion.rpt -allow_congestion -verbose
 
   # repair on the global routes
+  # The port delays count from the mean clock arrival, which the routed clock wires move, so the SDC
+  # is read again first. Hold buffers go in front of the memory pins, whose hold is the longest.
   estimate_parasitics -global_routing
   read_constraints $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
@@ -26,7 +28,7 @@ if {$step eq "global"} {
   check_placement
 
   global_connect
-  check_macros [dict values $macro_orientations]
+  check_macros $macro_check
   check_supplies
   check_endpoints
 
@@ -42,6 +44,8 @@ if {$step eq "global"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   run_hook route
 
+  # A few overflowing tracks at a macro's pin edge clear in detailed routing, but a global route far
+  # over capacity would leave violations that it cannot clear.
   set overflow [dict get [read_metrics $::env(RESULTS_DIR)/6_global_route.metrics] overflow]
   if {$overflow > $route_overflow_limit} {
     error "global route leaves $overflow overflowing tracks, over $route_overflow_limit; detailed routing is not started"
@@ -49,6 +53,7 @@ if {$step eq "global"} {
   detailed_route -output_drc $::env(RESULTS_DIR)/reports/7_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
   check_placement
 
+  # Extraction drops the router's patches, so the database is written first.
   write_db $::env(RESULTS_DIR)/7_route.odb
   write_def $::env(RESULTS_DIR)/7_route.def
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
