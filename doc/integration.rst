@@ -65,15 +65,23 @@ Pins
    * - Pins
      - Place
    * - ``req_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - West edge, along the hub (the lowest 150 um)
+     - West edge, along the hub (the lowest 163 um); the scan pins of banks 2
+       and 3 on the east edge beside band B
    * - ``rsp_*``
-     - South edge, along the hub and the trunk (the westmost 205 um)
+     - South edge, along the hub and the trunk (the westmost 215 um)
    * - ``inv_*``
      - West inner edge of the notch
 
 The other parts of the west and south edges are bank outlines and carry no pins.
-Exact pin layers and positions are in the LEF. Inside ``amu_top`` every bank pin
-is on the bank edge that faces its band.
+Exact pin layers and positions are in the LEF, and ``make bank-pins`` and
+``make top-pins`` list them from the routed layouts, one row a pin with its
+layer, position and edge. The invalidation pins stop 0.096 um (M4) or 0.128 um
+(M6) inside the notch's edge, which the router treats as an obstruction.
+Inside ``amu_top`` every bank pin is on the bank edge that faces its band.
+
+The die is 384.642 x 389.340 um less the notch of 128.088 x 129.860 um in its
+north-east corner. Supply pins are the M9 straps of both supplies, 1.6 um wide
+every 21.6 um.
 
 
 Port timing

@@ -736,8 +736,9 @@ The top is built from four bank outlines. Its width is two banks, the 48 um
 trunk and the margins (384.642 um on the site grid). The east column holds
 bank 3, band B of 64 um and bank 2 with the margins, 259.48 um, and the notch
 above it is a third of the height, so the die is 389.34 um high (pairs of
-rows). The notch is 128.088 x 129.860 um. The hub below bank 1 is 164.94 um
-high and band A 30 um.
+rows). The notch is 128.088 x 129.860 um. Every bank stands on the row grid,
+with its halo on whole rows, so banks 1 and 2 move down to it: band A is
+30.24 um, band B 63.99 um, and the hub below bank 1 is 164.70 um high.
 
 .. list-table:: Top outline
    :header-rows: 1

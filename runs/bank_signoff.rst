@@ -209,3 +209,21 @@ Not checked or only estimated:
   constraints. The netlist linked and gave +41.3 ps of setup at SS, as the
   final stage did. The top still reads the placed bank's views.
 - Flat timing across both levels was not run.
+
+RTL freeze
+==========
+
+The bank's layout was rebuilt by make at 29165d6, after the RTL freeze fixed
+the core height at 94.5 um and the routing and final stages became shared
+with the top. ``final.def`` is byte for byte the one judged above, so the GDS
+was not streamed again. A whole run on it with every file as committed at
+29165d6 (``signoff run signoff/amu_bank.toml -j 4``, ``build/signoff/amu_bank``,
+18 minutes, beside the top's run) gave::
+
+    SIGNOFF PASS amu_bank
+
+with the same figures as the closing run: setup +49.0 ps at SS, hold +6.7 ps at
+FF, drop 0.59%, 0 router and DRC violations, LVS traced to the memories' pins.
+The top now reads the routed bank's hand-off views, and flat timing across both
+levels has been run (``runs/top_route.rst``): inside the banks hold is +12.6 ps
+at the fast corner and setup +42.5 ps at the slow one.

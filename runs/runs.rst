@@ -242,3 +242,93 @@ column give the paths and the reasons.
      - 0
      - 2,396
      - `bank_signoff <bank_signoff.rst>`_
+   * - amu_top
+     - Committed RTL, bank hand-off views, floorplan of the placed top
+     - Global route
+     - -139.7
+     -
+     - -22.6
+     - 25,804
+     -
+     -
+     - `top_route <top_route.rst>`_
+   * - amu_top
+     - Same, noise cures off, tree skew bounded
+     - Global route
+     - -119.5
+     - -13,580.9
+     - +0.8
+     - 10,929
+     -
+     - 17,328
+     - `top_route <top_route.rst>`_
+   * - amu_top
+     - Band B 64 um, trunk 48 um, mouth kept free, hold margins 5 ps
+     - Global route
+     - +3.2
+     - 0
+     - -0.1
+     - 259
+     -
+     -
+     - `top_route <top_route.rst>`_
+   * - amu_top
+     - Same at c4ba25a, mesh spacing and notch pins mended
+     - Detailed route
+     - +25.2
+     - 0
+     - -4.5
+     -
+     - 0
+     - 17,444
+     - `top_route <top_route.rst>`_
+   * - amu_top
+     - Same
+     - Hold ECO, fill (extracted)
+     - +24.6
+     - 0
+     - +5.1
+     -
+     - 0
+     - 17,936
+     - `top_route <top_route.rst>`_
+   * - amu_top
+     - 10f40ea, banks on whole rows
+     - Global route
+     - -33.8
+     - -33.8
+     - -1.0
+     - 335
+     -
+     - 17,221
+     - `top_route <top_route.rst>`_
+   * - amu_top
+     - Same
+     - Detailed route
+     - +25.8
+     - 0
+     - +1.2
+     -
+     - 0
+     - 17,221
+     - `top_route <top_route.rst>`_
+   * - amu_top
+     - Same
+     - Hold ECO, fill (extracted)
+     - +25.4
+     - 0
+     - +8.8
+     -
+     - 0
+     - 17,645
+     - `top_route <top_route.rst>`_
+   * - amu_top
+     - Same, flat with both levels' parasitics
+     - Flat timing, slow and fast
+     - +28.7
+     - 0
+     - +8.8
+     -
+     -
+     -
+     - `top_route <top_route.rst>`_
