@@ -8,6 +8,11 @@ run_hook place
 global_placement -density $place_density
 stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $scan_band $::env(RESULTS_DIR)/scan_chains.tsv
 
+# port buffers
+# Repair had buffered most ports, but 66 inputs still met logic straight. The ports are buffered once
+# the chains are stitched, because the last flop of each chain drives its scan output straight.
+buffer_ports -inputs -outputs -max_utilization $max_utilization
+
 # spine scan enable tree
 # Repair alone built the spine's SE tree for its 25,000 loads thirteen levels deep, wandering over the
 # hub, and missed setup at the SE pins. The loads are first shared out to a driver in each tile,
