@@ -332,3 +332,53 @@ column give the paths and the reasons.
      -
      -
      - `top_route <top_route.rst>`_
+   * - amu_top
+     - 54ad306, M7 straps over the spine, SE fanout held
+     - Hold ECO, fill (extracted)
+     - +24.3
+     - 0
+     - +8.6
+     -
+     - 0
+     - 17,805
+     - `top_route <top_route.rst>`_
+   * - amu_top
+     - 7bd6d9a, ports buffered after stitching
+     - Global route
+     - +17.3
+     - 0
+     - +2.3
+     - 507
+     -
+     - 17,449
+     - `top_route <top_route.rst>`_
+   * - amu_top
+     - Same
+     - Detailed route
+     - +40.7
+     - 0
+     - +0.2
+     -
+     - 0
+     - 17,449
+     - `top_route <top_route.rst>`_
+   * - amu_top
+     - Same
+     - Hold ECO, fill (extracted)
+     - +40.7
+     - 0
+     - +9.8
+     -
+     - 0
+     - 17,924
+     - `top_route <top_route.rst>`_
+   * - amu_top
+     - Same, flat with both levels' parasitics
+     - Flat timing, slow and fast
+     - +42.5
+     - 0
+     - +9.8
+     -
+     -
+     -
+     - `top_route <top_route.rst>`_

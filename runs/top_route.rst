@@ -98,7 +98,7 @@ at the fast corner (-4.5 ps). A hold ECO on the extracted routed database
 (``flow/top/eco.tcl``) repairs hold only, and reroutes the nets whose pins were
 added or moved.
 
-.. list-table:: Final run, commit 54ad306 (M7 straps over the spine)
+.. list-table:: Final run, commit 7bd6d9a (ports buffered)
    :header-rows: 1
    :widths: 22 12 12 12 12 14 16
 
@@ -110,49 +110,49 @@ added or moved.
      - Area (um2)
      - Other
    * - Placement
-     - +37.5
+     - +20.8
      -
-     - 78,415
-     - 21,317
-     - 14,898
-     - overflow 0 (estimate)
+     - 81,171
+     - 24,056
+     - 15,053
+     - overflow 0 (estimate), 2,433 port buffers
    * - Clock tree
-     - +9.8
+     - +14.8
      - +7.9
-     - 97,689
-     - 40,572
-     - 16,626
-     - 16,341 hold buffers
+     - 100,530
+     - 43,428
+     - 16,819
+     - 17,128 hold buffers
    * - Global route
-     - -4.1
-     - -12.6
-     - 104,901
-     - 47,761
-     - 17,352
-     - overflow 370, no gcell edge short
+     - +17.3
+     - +2.3
+     - 107,080
+     - 49,971
+     - 17,449
+     - overflow 507, no gcell edge short
    * - Detailed route
-     - +24.9
-     - -3.1
-     - 104,901
-     - 47,761
-     - 17,352
+     - +40.7
+     - +0.2
+     - 107,080
+     - 49,971
+     - 17,449
      - 0 violations
    * - Hold ECO
-     - +24.6
-     - +8.6
-     - 110,767
-     - 53,627
-     - 17,805
-     - 5,866 hold buffers, 11,677 nets rerouted, 0 violations
+     - +40.7
+     - +9.8
+     - 113,169
+     - 56,060
+     - 17,924
+     - 6,089 hold buffers, 12,102 nets rerouted, 0 violations
    * - Fill
-     - +24.3
-     - +8.6
+     - +40.7
+     - +9.8
      -
      -
      -
      - 0 violations
 
-Two runs came before it. At c4ba25a, with bank 1 off the row grid, the fill
+Three runs came before it. At c4ba25a, with bank 1 off the row grid, the fill
 stage ended at +24.6 ps and +5.1 ps (hold -4.5 ps before the ECO). At 10f40ea,
 with every bank on whole rows, it ended at +25.4 ps and +8.8 ps, but the
 project's drop measurement read 2.40% on VDD and 2.43% on VSS at the hub's top
@@ -160,11 +160,14 @@ rows, against 1.5%. M6 reached the M8 and M9 mesh only by stacked vias, and
 only where no M8 strap of the other supply was in the way: 40 stacks a net fed
 the upper 65 um of the hub. M7 straps of 0.544 um every 10.8 um over the spine
 (not over the banks) now join M6 to M8, and the drop fell to 0.583% on VDD and
-0.635% on VSS (``make measure-ir-top``, 232.5 mW). The cell counts of the last two
+0.635% on VSS (``make measure-ir-top``, 232.5 mW). At 54ad306 the fill stage ended
+at +24.3 ps and +8.6 ps; the sign-off then found 66 top ports that met logic
+with no buffer, and placement now buffers every port after stitching, as the
+bank's does. The cell counts of the last two
 rows include the decap cells. The die is 384.642 x 389.340 um less the
-128.088 x 129.860 um notch, and the core is 55.8% used with the banks counted.
+128.088 x 129.860 um notch, and the core is 55.9% used with the banks counted.
 
-Hold buffers are 29,100 of the top's cells. Most sit on the scan hops between
+Hold buffers are 29,200 of the top's cells. Most sit on the scan hops between
 neighbouring flops (QN to SI), which the 8 ps of hold uncertainty and 5% OCV
 leave a few picoseconds short at the fast corner, and on the ingress inputs,
 whose minimum input delay is 0 at the mean clock arrival while the ingress flops
@@ -175,7 +178,7 @@ Flat timing
 
 ``make timing-flat`` reads the routed top's netlist and parasitics with the
 bank's routed netlist and parasitics at each of the four instance paths, one
-corner per session (layout of 54ad306, rebuilt unchanged at 29165d6):
+corner per session (layout of 7bd6d9a):
 
 .. list-table::
    :header-rows: 1
@@ -186,16 +189,20 @@ corner per session (layout of 54ad306, rebuilt unchanged at 29165d6):
      - Hold (ps)
      - Across the bank edge
    * - Slow
-     - +24.3
+     - +42.5
      - +32.6
-     - setup into the banks +70.1 to +114.3, out of them +86.5 to +216.5
+     - setup into the banks +73.2 to +117.0, out of them +64.7 to +147.6
    * - Fast
-     - +218.2
-     - +8.6
-     - hold out of the banks from +38.2, inside them +12.6
+     - +262.2
+     - +9.8
+     - hold out of the banks from +36.2, inside them +12.6
 
-At the slow corner the spine's flops are clocked at 437.8 ps on average, with
-56 ps between the earliest and the latest, and the bank flops 15 to 27 ps
-before that mean; over all 34,317 register and memory clock pins the late
-arrivals spread over 74 ps (``make timing-clock``). The bank's port budgets
-assume 30 ps between a band register and the bank's mean arrival, which holds.
+The worst setup path at the slow corner now lies inside the banks, the same
++42.5 ps in all four. The spine's flops are clocked at 424.7 ps on average,
+with 67 ps between the earliest and the latest, and the bank flops 6.5 to
+9.1 ps before that mean (``make timing-clock``). The bank's port budgets assume
+30 ps between a band register and the bank's mean arrival, which holds.
+
+The project's drop measurement on this layout gives 0.635% on VDD and 0.671% on
+VSS at 233.0 mW, 1.305% and 1.372% with the bank's own drop, against 1.5% and
+3% (``make measure-ir-top``).
