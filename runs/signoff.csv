@@ -13,3 +13,14 @@ amu_bank,setup_slack_ns,0.049024
 amu_bank,synth_cells,13891
 amu_bank,timed_endpoints,13705
 amu_bank,wire_length_um,145726
+amu_top,bench_atomics_per_kcycle,2000
+amu_top,bench_latency_cycles,12
+amu_top,cell_area_um2,17923.7
+amu_top,core_area_um2,148089
+amu_top,die_area_um2,149757
+amu_top,hold_slack_ns,0.009879
+amu_top,period_ns,1.04167
+amu_top,power_mw,297.162
+amu_top,setup_slack_ns,0.041351
+amu_top,synth_cells,67477
+amu_top,wire_length_um,1.42236e+06

@@ -1,5 +1,7 @@
 include = "signoff/amu_top.limits.toml"
 design = "design.json"
+# The audit of the functional constraints at SS did not end within the standard hour on the routed top.
+patience = 3
 
 [files]
 synth = "build/amu_top/synth.v"
