@@ -1,6 +1,6 @@
-============
+=============
 Top: sign-off
-============
+=============
 
 ``amu_top`` is judged with the bank as a hardened block: the bank's routed
 hand-off views (abstract, Liberty at SS, TT and FF), its GDS, and its own
