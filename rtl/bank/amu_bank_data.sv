@@ -111,6 +111,13 @@ module amu_bank_data
     assign upper_data[group] = group_data[group][DATA_BITS-1:DATA_BITS/2];
   end
 
-  a_port_single : assert property (@(posedge clk) disable iff (!rst_n) !(write_next && read_next));
+`ifndef SYNTHESIS
+  // Before the first clock edge the bank's rst_n may come from registers of the spine that hold
+  // no defined value yet, so the checks start once a reset has been seen.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || !rst_n;
+
+  a_port_single : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_next && read_next));
+`endif
 
 endmodule

@@ -179,9 +179,16 @@ module amu_bank_hazard
     end
   end
 
+`ifndef SYNTHESIS
+  // Before the first clock edge the bank's rst_n may come from registers of the spine that hold
+  // no defined value yet, so the checks start once a reset has been seen.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || !rst_n;
+
   // at most one younger request per chain, and nothing issues twice
-  a_match_onehot : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match));
-  a_issue_pending : assert property (@(posedge clk) disable iff (!rst_n) !grant_forward |-> ((oldest & ~pending) == '0));
-  a_source_onehot : assert property (@(posedge clk) disable iff (!rst_n) forward_source_valid |-> $onehot(forward_source));
+  a_match_onehot : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(match));
+  a_issue_pending : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !grant_forward |-> ((oldest & ~pending) == '0));
+  a_source_onehot : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) forward_source_valid |-> $onehot(forward_source));
+`endif
 
 endmodule

@@ -228,7 +228,14 @@ module amu_bank_issue
   assign upper_index = stage_index[2 + LATE];
   assign upper_sector = stage_sector[2 + LATE];
 
-  a_credit_range : assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(RSP_QUEUE_DEPTH));
-  a_grant_onehot : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(oldest));
+`ifndef SYNTHESIS
+  // Before the first clock edge the bank's rst_n may come from registers of the spine that hold
+  // no defined value yet, so the checks start once a reset has been seen.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || !rst_n;
+
+  a_credit_range : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits <= CREDIT_BITS'(RSP_QUEUE_DEPTH));
+  a_grant_onehot : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(oldest));
+`endif
 
 endmodule

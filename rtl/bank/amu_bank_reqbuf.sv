@@ -146,8 +146,15 @@ module amu_bank_reqbuf
     end
   end
 
+`ifndef SYNTHESIS
+  // Before the first clock edge the bank's rst_n may come from registers of the spine that hold
+  // no defined value yet, so the checks start once a reset has been seen.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || !rst_n;
+
   // the spine sends only against a credit
-  a_alloc_free : assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> !in_use[alloc_index]);
-  a_free_used : assert property (@(posedge clk) disable iff (!rst_n) free_valid |-> in_use[free_index]);
+  a_alloc_free : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) write_valid |-> !in_use[alloc_index]);
+  a_free_used : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) free_valid |-> in_use[free_index]);
+`endif
 
 endmodule
