@@ -40,4 +40,51 @@ add_pdn_connect -grid dense_macros -layers $strap_layers
 
 pdngen
 check_supplies 1
+
+# A supply via onto a macro's M4 bar next to its pin edge stands closer than the M4 end-of-line
+# spacing to the wires that end on the pins. Stop here if a strap of the lowest strap layer runs
+# within macro_pin_keepout of any macro's signal pins.
+proc check_pin_edges {layer keepout} {
+  set block [ord::get_db_block]
+  set margin [dbu $keepout]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer} continue
+        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$net getName]]
+      }
+    }
+  }
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} continue
+      set rect [$iterm getBBox]
+      if {![llength $box]} {
+        set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+          [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+      }
+    }
+    if {![llength $box]} continue
+    lassign $box x0 y0 x1 y1
+    foreach strap $straps {
+      lassign $strap sx0 sy0 sx1 sy1 net
+      if {$sx1 > $x0 - $margin && $sx0 < $x1 + $margin && $sy1 > $y0 && $sy0 < $y1} {
+        lappend faults "$net strap at x [microns $sx0]-[microns $sx1] um beside the pins of [$inst getName] at x [microns $x0]-[microns $x1] um"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] $layer straps run within $keepout um of macro pins:\n[join $faults \n]"
+  }
+  puts "pin edges: no $layer strap within $keepout um of a macro's signal pins"
+}
+check_pin_edges [lindex $strap_layers 0] $macro_pin_keepout
 write_db $::env(RESULTS_DIR)/2_pdn.odb
