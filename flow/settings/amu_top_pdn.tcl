@@ -16,3 +16,5 @@ set spine_strap_width 0.544
 set spine_strap_spacing 0.288
 set spine_strap_pitch 10.8
 set spine_strap_offset 1.0
+# columns of the M6-M9 via stacks onto the banks' pins: two at 0.34 um keep the M7 pad near 0.4 um
+set bank_via_columns 2

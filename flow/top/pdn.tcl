@@ -31,7 +31,10 @@ add_pdn_connect -grid core -layers $mesh_layers -cut_pitch {0.114 0.114}
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -halo [list $macro_halo $macro_halo]
 add_pdn_stripe -grid banks -layer [lindex $mesh_layers 0] -width [lindex $mesh_width 0] -spacing [lindex $mesh_spacing 0] \
   -pitch [lindex $mesh_pitch 0] -offset [lindex $mesh_offset 0]
-add_pdn_connect -grid banks -layers [list [lindex $strap_layers 1] [lindex $mesh_layers 1]] -cut_pitch {0.34 0.08}
+# The stacked vias from the banks' M6 pins to the M9 straps keep their M7 pads within M7's
+# widest shape across its direction (640 nm): a column count, not the width of the M9 strap.
+add_pdn_connect -grid banks -layers [list [lindex $strap_layers 1] [lindex $mesh_layers 1]] -cut_pitch {0.34 0.08} \
+  -max_columns $bank_via_columns
 add_pdn_connect -grid banks -layers $mesh_layers -cut_pitch {0.114 0.114}
 
 pdngen
