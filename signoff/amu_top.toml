@@ -1,7 +1,8 @@
 include = "signoff/amu_top.limits.toml"
 design = "design.json"
-# The audit of the functional constraints at SS did not end within the standard hour on the routed top.
-patience = 3
+# The constraint audits trace paths from each of the top's 1,318 inputs, twice, and had not ended
+# after an hour at SS on the routed top.
+patience = 5
 
 [files]
 synth = "build/amu_top/synth.v"
