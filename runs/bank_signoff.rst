@@ -227,3 +227,63 @@ FF, drop 0.59%, 0 router and DRC violations, LVS traced to the memories' pins.
 The top now reads the routed bank's hand-off views, and flat timing across both
 levels has been run (``runs/top_route.rst``): inside the banks hold is +12.6 ps
 at the fast corner and setup +42.5 ps at the slow one.
+
+Straps off the pin edges
+========================
+
+The top's deck found two M4 spacing markers inside bank 1's outline
+(``runs/top_signoff.rst``). In the bank's own GDS the same pair stands at
+(66.336, 93.18) um: an M4 wire that ends on a pin of the data macro at x
+66.312 um, and 37 nm east of it the M4 pad of a supply via from a VSS strap
+down to the macro's M4 bar. The strap ran along the macro's west edge, so the
+via landed 61 nm inside it, against an end-of-line spacing of 40 nm
+(M4.S.2). The bank's own deck reads 36 of its 170 windows and had not drawn
+that one.
+
+The M5 strap pair now stands 1.0 um further east (offset 1.3 um), in the
+widest gap that the macros' pin edges leave on the 5.4 um pitch, and the pdn
+stage stops when a strap of the lowest strap layer runs within 0.2 um of any
+macro's signal pins. At the old offset it stopped on four straps beside two
+macros::
+
+    Error: pdn.tcl, 89 4 M5 straps run within 0.2 um of macro pins:
+    VDD strap at x 66.312-66.432 um beside the pins of u_data.g_group\[1\].g_slice\[1\].u_ram.u_macro at x 66.312-66.336 um
+
+In the same change the bank's assertions start once a reset has been seen
+(``runs/top_signoff.rst``, gatesim). Synthesis leaves the assertions out, and
+the synthesized netlist is byte for byte the frozen one.
+
+``make signoff`` from a clean clone of 8625555 rebuilt the bank and ran its
+whole sign-off (``-j 12 --record``, 12 minutes)::
+
+    SIGNOFF PASS amu_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 29165d6
+     - 8625555
+   * - Setup at SS (ps)
+     - +49.0
+     - +38.6
+   * - Hold (ps)
+     - +6.7
+     - +7.4
+   * - Sign-off drop
+     - 0.59%
+     - 0.71%
+   * - Own drop, VDD and VSS (``make measure-ir-bank``)
+     - 0.670% and 0.700%
+     - 0.951% and 0.799%
+   * - Cells, utilization
+     - 18,357, 56.52%
+     - 18,268, 56.35%
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+
+The drop rose because the worst rows, beside the request-buffer macros at
+(126.2, 20.8) um, now have their nearest strap pair inside the macro's halo,
+where the rails end. It stays within the bank's share of 1.5%.

@@ -382,3 +382,73 @@ column give the paths and the reasons.
      -
      -
      - `top_route <top_route.rst>`_
+   * - amu_bank
+     - 8625555, M5 straps 1.0 um east
+     - Global route
+     - +16.2
+     - 0
+     - +10.1
+     - 6
+     -
+     - 2,370
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_bank
+     - Same
+     - Final (filled, extracted)
+     - +30.5
+     - 0
+     - +8.9
+     -
+     - 0
+     - 2,370
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_bank
+     - Same
+     - Sign-off, whole (PASS)
+     - +38.6
+     - 0
+     - +7.4
+     -
+     - 0
+     - 2,370
+     - `bank_signoff <bank_signoff.rst>`_
+   * - amu_top
+     - 8625555, two-column via stacks onto the banks, the bank above
+     - Global route
+     - -31.2
+     - -42.3
+     - -24.7
+     - 369
+     -
+     - 17,456
+     - `top_signoff <top_signoff.rst>`_
+   * - amu_top
+     - Same
+     - Detailed route
+     - +12.7
+     - 0
+     - -5.6
+     -
+     - 0
+     - 17,456
+     - `top_signoff <top_signoff.rst>`_
+   * - amu_top
+     - Same
+     - Hold ECO, fill (extracted)
+     - +12.5
+     - 0
+     - +6.1
+     -
+     - 0
+     - 17,949
+     - `top_signoff <top_signoff.rst>`_
+   * - amu_top
+     - Same, flat with both levels' parasitics
+     - Flat timing, slow and fast
+     - +3.8
+     - 0
+     - +6.1
+     -
+     -
+     -
+     - `top_signoff <top_signoff.rst>`_
