@@ -21,7 +21,7 @@ BANK_MEASURE_LEFS := $(SC_LEF) $(BANK_LEFS)
 TOP_MEASURE_LEFS := $(SC_LEF) $(TOP_LEFS)
 
 .PHONY: measure-bank measure-top measure-utilization measure-channels measure-layers-bank measure-layers-top \
-  measure-slvt-bank measure-slvt-top measure-ir-bank measure-ir-top
+  measure-slvt-bank measure-slvt-top measure-ir-bank measure-ir-top measure-ir-feeds
 
 measure-bank: measure-utilization measure-layers-bank measure-slvt-bank measure-ir-bank
 measure-top: measure-channels measure-layers-top measure-slvt-top measure-ir-top
@@ -108,3 +108,31 @@ measure-ir-top: measure-ir-bank
 	$(call measure_need,$(MEASURE_TOP_ODB))
 	$(call run_ir,$(top_env),$(MEASURE_TOP_ODB),$(MEASURE_DIR)/amu_top,amu_bank $$(awk '/^power_mw/ {print $$2}' $(MEASURE_DIR)/amu_bank/ir_drop.tsv))
 	$(call judge_ir,amu_top,$(MEASURE_DIR)/amu_top,--inner amu_bank $(MEASURE_DIR)/amu_bank/ir_drop.tsv signoff/amu_bank.limits.toml)
+
+# The partition's own analysis feeds its M6 pins along their whole length. Here each copy is fed only
+# where the top's via stacks land on those pins, which adds the pins' own resistance between the
+# stacks. The vias and the top's mesh are left out, so the figures are not judged.
+FEED_LAYER := M6
+FEED_INSTANCES := u_bank0 u_bank1 u_bank2 u_bank3
+
+measure-ir-feeds:
+	$(call measure_need,$(MEASURE_TOP_ODB) $(BANK_DIR)/final.odb)
+	@mkdir -p $(MEASURE_DIR)/feeds
+	$(top_env) MEASURE_ODB=$(MEASURE_TOP_ODB) FEED_TSV=$(MEASURE_DIR)/feeds/feeds.tsv FEED_LAYER=$(FEED_LAYER) \
+	  $(PNR) -exit -no_splash -threads $(MEASURE_THREADS) $(MEASURE_SCRIPTS)/feeds.tcl > $(MEASURE_DIR)/feeds/feeds.log 2>&1 \
+	  || { tail -20 $(MEASURE_DIR)/feeds/feeds.log; exit 1; }
+	@for inst in $(FEED_INSTANCES); do \
+	  SOURCE_ODB=$(BANK_DIR)/final.odb CASE_ODB=$(MEASURE_DIR)/feeds/$$inst.odb FEED_TSV=$(MEASURE_DIR)/feeds/feeds.tsv \
+	    FEED_LAYER=$(FEED_LAYER) FEED_INSTANCE=$$inst $(PNR) -exit -no_splash -threads $(MEASURE_THREADS) \
+	    $(MEASURE_SCRIPTS)/fed_partition.tcl > $(MEASURE_DIR)/feeds/$$inst.log 2>&1 \
+	    || { tail -20 $(MEASURE_DIR)/feeds/$$inst.log; exit 1; }; \
+	done
+	@for inst in $(FEED_INSTANCES); do \
+	  $(MAKE) --no-print-directory measure-ir-fed FEED_INSTANCE=$$inst || exit 1; \
+	done
+
+measure-ir-fed:
+	$(call run_ir,$(bank_env),$(MEASURE_DIR)/feeds/$(FEED_INSTANCE).odb,$(MEASURE_DIR)/feeds/$(FEED_INSTANCE),$(MACRO_POWER_MW))
+	@awk -v inst=$(FEED_INSTANCE) -v volts=$(SUPPLY_VOLTAGE) '/^drop_mv_/ { net = substr($$1, 9); \
+	  printf "amu_bank as %s, fed at the top'"'"'s vias: IR drop on %s %.3f%% (not judged)\n", inst, net, $$2 / 10 / volts }' \
+	  $(MEASURE_DIR)/feeds/$(FEED_INSTANCE)/ir_drop.tsv
