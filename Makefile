@@ -33,7 +33,7 @@ OWN_CHECKS := check-floorplan check-floorplan-top netsim timing-flat timing-cloc
 signoff: bank-handoff top-handoff
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	for level in amu_bank amu_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level | tail -3 || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level 2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
 	  grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$$level/report.json || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
