@@ -704,7 +704,11 @@ Outlines
 --------
 
 The outlines were fixed at RTL freeze from the frozen netlists (synthesis of
-the frozen RTL, ``ALU_LANES`` = 8).
+the frozen RTL, ``ALU_LANES`` = 8). One change has been made to the RTL since
+(9a684ec): the bank's assertions wait until a reset has been seen, because
+the top's gate-level runs from random starts stopped on them before the
+spine's reset registers had a value. Synthesis leaves the assertions out, the
+synthesized netlists are unchanged, and so are the outlines.
 
 The bank core is as wide as its macro row, four facing pairs of 16.722 um
 macros with a 7.02 um pin channel in each pair and 1.08 um between pairs, which
@@ -841,11 +845,23 @@ pins are on M6. The spine uses the same grid in its own area. M7 carries the
 vias from M6 up to a mesh on M8 and M9 that covers the whole outline, banks
 included. Signals stop at M7.
 
+The bank's M5 straps keep 0.2 um clear of the macros' signal pins. A via from
+a strap onto a macro's M4 bar next to a pin would otherwise stand closer to
+the wire that ends on the pin than M4's end-of-line spacing of 40 nm. The top
+reaches the banks' M6 pins by stacked vias down from its M9 straps, two
+columns of cuts wide, so that the M7 pad of each stack stays under M7's
+largest width of 640 nm.
+
 Static IR drop is limited to 3% on each rail in total. The drops of the two
 levels add, so the limit is shared out as 1.5% to the bank grid and 1.5% to the
 top grid. The grid is sized for 4 mW per data macro and 1.5 mW per
 request-buffer macro, 42.5 mW of macro power per bank, and for the logic power of
 the sustained atomic workload.
+
+Each level's own analysis feeds the bank's M6 pins along their whole length,
+so the resistance of those pins between the top's via stacks counts in
+neither. ``make measure-ir-feeds`` feeds each bank copy only where the stacks
+land, to show that part.
 
 
 Targets
