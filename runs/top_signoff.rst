@@ -83,3 +83,80 @@ cycles), equiv, rtl, bench, coverage, mutants and power (297 mW). The failures:
 
 Each is a row of ``signoff/pending``. No whole run was made with those rows in
 place, and no run after these changes, so the top is not signed off.
+
+Second layout
+=============
+
+The first closing run's findings were mended, each in its own change:
+
+- gatesim: the bank's assertions wait until a reset has been seen
+  (9a684ec); synthesis leaves them out, so both netlists stayed byte for
+  byte the same. On the synthesized top all ten tests then passed from seeds
+  1 to 3 in the simulator.
+- drc, M4.S.2: the two markers were the bank's own. A VSS strap on M5 ran
+  along the west edge of a data macro, and its vias onto the macro's M4 bars
+  stood 37 nm from the wires that end on the pins. The bank's own deck had
+  not drawn that window. The straps moved 1.0 um east, and the pdn stage now
+  stops on a strap within 0.2 um of a macro's pins (41a50cf,
+  ``runs/bank_signoff.rst``).
+- drc, M7.W.2: the stacked vias from the banks' M6 pins to the M9 straps had
+  five columns of cuts, which made their M7 pads 1.392 um wide. Two columns
+  give 0.628 um (0b5c77a).
+- clocks, sdc, constrained, exceptions: the time-outs are five times the
+  standard (8625555).
+
+``make signoff`` from a clean clone of 8625555 rebuilt both levels and signed
+off the bank (SIGNOFF PASS, ``runs/bank_signoff.rst``). Its top run was
+stopped after 20 minutes, because the make target showed a level's lines only
+once its run had ended; it now writes them as they come (c75320d). The top was
+then run in the same clone with the same command
+(``signoff run signoff/amu_top.toml -j 12 --record``). The flow's figures of
+this layout are in ``runs/runs.rst``: setup +12.5 ps and hold +6.1 ps after
+the hold ECO, flat timing +3.8 ps at SS and +6.1 ps hold at FF.
+
+Every check but the four behind the constraint audit had ended after 69
+minutes:
+
+.. code-block:: text
+
+    OPEN  size         1 of 2 items passed, 49 s
+    PASS  gatesim      24 of 24 items passed, 800 s
+    PASS  mutants      2 of 2 items passed, 984 s
+    PASS  lvs          7 of 7 items passed, 1296 s
+    PASS  power        3 of 3 items passed, 1632 s
+    PASS  electrical   13 of 13 items passed, 1648 s
+    PASS  slack        36 of 36 items passed, 1660 s
+    OPEN  ir           0 of 2 items passed, 2211 s
+            fail drop/VDD: 8.0467 % (at most 1.5), 56.3 mV at u_bank2 (299.925, 209.607)
+            fail drop/VSS: 6.8419 % (at most 1.5), 47.9 mV at u_bank2 (299.925, 209.223)
+    PASS  routing      6 of 6 items passed, 2986 s
+    PASS  drc          3 of 3 items passed, 4153 s
+
+The other checks that ended passed too: lock, bench, design, structure,
+placement, coverage, crossings, equiv, rtl, grid, macros, parasitics and
+corners. Slack at SS is +15.8 ps for setup (``rsp_ready`` to
+``u_side.used[3]``), and hold is +5.0 ps at FF, +29.8 ps at SS. The deck ran on
+the same 305 of 1,521 windows as before and found no marker beyond the rules
+that stock blocks break. The same three mutants as before survive
+(``runs/mutants.rst``).
+
+The drop at the banks' nodes rose from 7.26% to 8.05%, since the narrower
+stacks have fewer cuts. The analysis draws each bank's current at the bank's
+centre line, on the 13 M6 straps a net that the top's via stacks reach (its
+``ir/VDD.current.csv``: 7.27 mA a strap), and reads the drop at that one
+node. The worst cell of the top drops 0.79% on VDD and 0.56% on VSS in the
+same analysis. ``make measure-ir-top`` gives 0.998% and 0.989% for the top's
+cells, and ``make measure-ir-feeds``, which feeds each bank copy only where
+the stacks land, 1.17% to 1.50% per copy and supply, against 0.95% and 0.80%
+when the pins are fed along their length. The vias themselves are in neither
+figure; at the kit's via resistances two columns of cuts and 104 stacks a net
+would add about 0.3% per bank (a hand estimate).
+
+The audit of the constraints traces paths from each of the top's 1,318 input
+ports, once before and once after the exceptions, and each trace is a timing
+search of the whole routed top. Its functional session at SS did 5.7 inputs
+a minute beside the deck and 8.3 after it, so the 2,636 searches take about
+five and a half hours, longer than the time-out of five. The run had not
+ended them when this record was committed, so clocks, sdc, constrained and
+exceptions have no verdict on this layout, and the top is not signed off. A
+smaller top (``amu_top:size``) is what would shorten each search.
