@@ -1,0 +1,11 @@
+// the top's testbench with every bank at four ALU lanes
+module amu_tb_lanes4;
+
+  amu_tb bench();
+
+  defparam bench.dut.u_bank0.ALU_LANES = 4;
+  defparam bench.dut.u_bank1.ALU_LANES = 4;
+  defparam bench.dut.u_bank2.ALU_LANES = 4;
+  defparam bench.dut.u_bank3.ALU_LANES = 4;
+
+endmodule
