@@ -38,22 +38,39 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	done; \
 	exit $$status
 
+# $(call bench_sim,FILES,TOP,DIR) runs every bench run in the simulator, four-state, from unknown
+# flip-flops and memories
+define bench_sim
+@status=0; \
+for run in $(BENCH_RUNS); do \
+  start=$$(date +%s%N); \
+  $(SIM) sim -f $(1) --top $(2) --threads $(SIM_THREADS) \
+    $$(echo "+test=$$run" | sed 's/+/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $(3)/$$run.log 2>&1 \
+    || echo "exit $$?" >> $(3)/$$run.log; \
+  seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); seconds=$$(printf '%d.%03d' $$((seconds / 1000)) $$((seconds % 1000))); \
+  if grep -q '^exit ' $(3)/$$run.log; then echo "$$run: simulator exit status $$(grep '^exit ' $(3)/$$run.log)"; status=1; fi; \
+  $(call bench_verdict,$(3)/$$run.log,$$run); \
+done; \
+exit $$status
+endef
+
 $(BENCH_SIM_DIR)/files.f: $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 	@mkdir -p $(BENCH_SIM_DIR)
 	@printf '%s\n' $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $@
 
-# four states, from unknown flip-flops and memories
 bench-sim: $(BENCH_SIM_DIR)/files.f
-	@status=0; \
-	for run in $(BENCH_RUNS); do \
-	  start=$$(date +%s%N); \
-	  $(SIM) sim -f $< --top $(BENCH_TOP) --threads $(SIM_THREADS) \
-	    $$(echo "+test=$$run" | sed 's/+/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_SIM_DIR)/$$run.log 2>&1 \
-	    || echo "exit $$?" >> $(BENCH_SIM_DIR)/$$run.log; \
-	  seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); seconds=$$(printf '%d.%03d' $$((seconds / 1000)) $$((seconds % 1000))); \
-	  if grep -q '^exit ' $(BENCH_SIM_DIR)/$$run.log; then echo "$$run: simulator exit status $$(grep '^exit ' $(BENCH_SIM_DIR)/$$run.log)"; status=1; fi; \
-	  $(call bench_verdict,$(BENCH_SIM_DIR)/$$run.log,$$run); \
-	done; \
-	exit $$status
+	$(call bench_sim,$<,$(BENCH_TOP),$(BENCH_SIM_DIR))
 
-.PHONY: bench bench-sim
+# The same runs with every bank at ALU_LANES = 4, by defparam, which Verilator does not take across
+# levels. The bench's expected latencies and rates are those of eight lanes.
+BENCH_LANES4_DIR := $(BUILD)/bench-lanes4
+BENCH_LANES4_TOP := amu_tb_lanes4
+
+$(BENCH_LANES4_DIR)/files.f: $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES) tests/bench/$(BENCH_LANES4_TOP).sv
+	@mkdir -p $(BENCH_LANES4_DIR)
+	@printf '%s\n' $^ > $@
+
+bench-lanes4: $(BENCH_LANES4_DIR)/files.f
+	$(call bench_sim,$<,$(BENCH_LANES4_TOP),$(BENCH_LANES4_DIR))
+
+.PHONY: bench bench-sim bench-lanes4
