@@ -104,9 +104,10 @@ partial or missing, the table says so.
        The upper half of the sector runs one cycle behind the lower half
        through read, ALU and write. Every bank request takes 11 cycles, 13 at
        banks 2 and 3.
-     - Missing. The testbench runs at ``ALU_LANES`` = 8 only, and the bank
-       model leaves four lanes out. Synthesis at four lanes gives the size
-       only.
+     - ``make bench-lanes4`` runs the testbench with every bank at four
+       lanes: 8 of 12 runs pass. The others expect eight-lane latencies and
+       rates, and three of their misses are not explained yet (open). The
+       bank model leaves four lanes out.
    * - 8
      - With two request slots, reads spread over the four banks reach only 0.5
        per bank per cycle, against one.
