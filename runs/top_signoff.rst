@@ -152,11 +152,13 @@ when the pins are fed along their length. The vias themselves are in neither
 figure; at the kit's via resistances two columns of cuts and 104 stacks a net
 would add about 0.3% per bank (a hand estimate).
 
-The audit of the constraints traces paths from each of the top's 1,318 input
+The audit of the constraints traces paths from each of the top's 2,435
 ports, once before and once after the exceptions, and each trace is a timing
-search of the whole routed top. Its functional session at SS did 5.7 inputs
-a minute beside the deck and 8.3 after it, so the 2,636 searches take about
-five and a half hours, longer than the time-out of five. The run had not
-ended them when this record was committed, so clocks, sdc, constrained and
-exceptions have no verdict on this layout, and the top is not signed off. A
+search of the whole routed top. Its functional session at SS had made 998 of
+the 4,870 traces after 88 minutes (5.7 ports a minute beside the deck, about
+14 later), so the audit takes some seven hours, longer than the time-out of
+five. The run had not ended it when this record was committed, so clocks,
+sdc, constrained and exceptions have no verdict on this layout, and the top
+is not signed off. The configuration now allows eight times the standard
+time-outs, so that a whole run can end, in about seven and a half hours. A
 smaller top (``amu_top:size``) is what would shorten each search.
