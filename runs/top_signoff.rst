@@ -154,11 +154,8 @@ would add about 0.3% per bank (a hand estimate).
 
 The audit of the constraints traces paths from each of the top's 2,435
 ports, once before and once after the exceptions, and each trace is a timing
-search of the whole routed top. Its functional session at SS had made 998 of
-the 4,870 traces after 88 minutes (5.7 ports a minute beside the deck, about
-14 later), so the audit takes some seven hours, longer than the time-out of
-five. The run had not ended it when this record was committed, so clocks,
-sdc, constrained and exceptions have no verdict on this layout, and the top
-is not signed off. The configuration now allows eight times the standard
-time-outs, so that a whole run can end, in about seven and a half hours. A
-smaller top (``amu_top:size``) is what would shorten each search.
+search of the whole routed top. Its functional session at SS took 113 minutes
+for the first pass, most of it on the 1,318 inputs (5.7 a minute beside the
+deck, 14 later), while the outputs went at about 60 a minute. A whole audit
+therefore takes about four hours, within the time-out of five. A smaller top
+(``amu_top:size``) is what would shorten each search.

@@ -1,8 +1,8 @@
 include = "signoff/amu_top.limits.toml"
 design = "design.json"
 # The constraint audits trace paths from each of the top's 2,435 ports twice. On the routed top the
-# first 998 of the 4,870 traces took 88 minutes, so all of them take some seven hours.
-patience = 8
+# first pass took 113 minutes, most of it on the 1,318 inputs, so an audit takes about four hours.
+patience = 5
 
 [files]
 synth = "build/amu_top/synth.v"
