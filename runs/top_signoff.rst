@@ -132,6 +132,11 @@ minutes:
     PASS  routing      6 of 6 items passed, 2986 s
     PASS  drc          3 of 3 items passed, 4153 s
 
+Two more draws of windows, as the command allows for a review, found no
+marker either: the top's deck with ``--seed 1`` (another 305 windows, which
+cross the banks' merged layout too) and the bank's own with ``--seed 1`` and
+``--seed 2`` (36 windows each), all in the same clone.
+
 The other checks that ended passed too: lock, bench, design, structure,
 placement, coverage, crossings, equiv, rtl, grid, macros, parasitics and
 corners. Slack at SS is +15.8 ps for setup (``rsp_ready`` to
