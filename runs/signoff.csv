@@ -1,18 +1,18 @@
 name,figure,value
 amu_bank,bench_atomics_per_kcycle,2000
 amu_bank,bench_latency_cycles,12
-amu_bank,cell_area_um2,2395.71
+amu_bank,cell_area_um2,2370.07
 amu_bank,core_area_um2,15599.9
 amu_bank,die_area_um2,16165.2
 amu_bank,excepted_endpoints,0
 amu_bank,exceptions,1
-amu_bank,hold_slack_ns,0.006726
+amu_bank,hold_slack_ns,0.007364
 amu_bank,period_ns,1.04167
-amu_bank,power_mw,66.1892
-amu_bank,setup_slack_ns,0.049024
+amu_bank,power_mw,66.1201
+amu_bank,setup_slack_ns,0.038632
 amu_bank,synth_cells,13891
 amu_bank,timed_endpoints,13705
-amu_bank,wire_length_um,145726
+amu_bank,wire_length_um,144244
 amu_top,bench_atomics_per_kcycle,2000
 amu_top,bench_latency_cycles,12
 amu_top,cell_area_um2,17923.7
