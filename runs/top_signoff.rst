@@ -112,7 +112,9 @@ once its run had ended; it now writes them as they come (c75320d). The top was
 then run in the same clone with the same command
 (``signoff run signoff/amu_top.toml -j 12 --record``). The flow's figures of
 this layout are in ``runs/runs.rst``: setup +12.5 ps and hold +6.1 ps after
-the hold ECO, flat timing +3.8 ps at SS and +6.1 ps hold at FF.
+the hold ECO, flat timing +3.8 ps at SS and +6.1 ps hold at FF. The project's own
+checks, which ``make signoff`` runs last, were run one by one in the same
+clone and all pass.
 
 Every check but the four behind the constraint audit had ended after 69
 minutes:
