@@ -452,3 +452,13 @@ column give the paths and the reasons.
      -
      -
      - `top_signoff <top_signoff.rst>`_
+   * - amu_top
+     - Same
+     - Sign-off, whole (OPEN: size, ir)
+     - +15.8
+     - 0
+     - +5.0
+     -
+     - 0
+     - 17,949
+     - `top_signoff <top_signoff.rst>`_

@@ -166,3 +166,22 @@ for the first pass, most of it on the 1,318 inputs (5.7 a minute beside the
 deck, 14 later), while the outputs went at about 60 a minute. A whole audit
 therefore takes about four hours, within the time-out of five. A smaller top
 (``amu_top:size``) is what would shorten each search.
+
+The audit's checks ended after 244 minutes, and with them the run:
+
+.. code-block:: text
+
+    PASS  exceptions   3 of 3 items passed, 14640 s
+    PASS  clocks       10 of 10 items passed, 14644 s
+    PASS  constrained  19 of 19 items passed, 14644 s
+    PASS  sdc          20 of 20 items passed, 14649 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN amu_top (not signed off): 27 passed; open: size, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's whole run thus gives SIGNOFF OPEN: 27 checks pass, and the two
+that do not, size and the IR drop read at the banks' single nodes (a row
+marked as a fault of the check's model), are in ``signoff/pending``. The
+top, and the design, are not signed off.
