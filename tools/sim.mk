@@ -62,7 +62,7 @@ bench-sim: $(BENCH_SIM_DIR)/files.f
 	$(call bench_sim,$<,$(BENCH_TOP),$(BENCH_SIM_DIR))
 
 # The same runs with every bank at ALU_LANES = 4, by defparam, which Verilator does not take across
-# levels. The bench's expected latencies and rates are those of eight lanes.
+# levels. The bench is given the same lane count for its expected latencies and rates.
 BENCH_LANES4_DIR := $(BUILD)/bench-lanes4
 BENCH_LANES4_TOP := amu_tb_lanes4
 
