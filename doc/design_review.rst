@@ -105,9 +105,9 @@ partial or missing, the table says so.
        through read, ALU and write. Every bank request takes 11 cycles, 13 at
        banks 2 and 3.
      - ``make bench-lanes4`` runs the testbench with every bank at four
-       lanes: 8 of 12 runs pass. The others expect eight-lane latencies and
-       rates, and three of their misses are not explained yet (open). The
-       bank model leaves four lanes out.
+       lanes: 12 of 12 runs pass, each judged by the four-lane figures (11
+       and 13 cycles, forwarded atomics two cycles apart, ten reads in eleven
+       cycles at banks 2 and 3). The bank model leaves four lanes out.
    * - 8
      - With two request slots, reads spread over the four banks reach only 0.5
        per bank per cycle, against one.
@@ -209,11 +209,13 @@ cases.
        the INV bit set. The L1 invalidates itself on the INV response of its
        own device or system acquire before it completes it. For remote scope
        the block guarantees only that the owner's message was taken.
-     - Partial. ``+test=scopes`` (messages delivered 50 cycles late) and
-       ``+test=backpressure`` check the block's side. The testbench's L1
-       completes an acquire when its applied messages match the INV responses
-       that name it, and the spine model checks waiting for a later message,
-       so no run exercises invalidation on the response.
+     - ``+test=scopes`` (messages delivered 400 cycles after they are taken,
+       so that only the invalidation on the response keeps a stale copy out,
+       and an owner that reads new data once its message is delivered),
+       ``+test=backpressure`` (INV responses while ``inv_ready`` is held low),
+       the spine model. The testbench's L1s invalidate as the specification
+       requires, and the scoreboard judges every read from an L1's cache
+       against the sector as it was at that L1's last invalidation.
    * - 4
      - A chain of forwarded atomics to one sector issues every cycle and takes
        every write slot, so an older write to another sector of the bank,
@@ -266,9 +268,12 @@ The protocol models, checked after the second review, found two more faults.
      - moderate
      - Fills count toward the starvation bound together with forwarded
        atomics (second review, case 4).
-     - Partial. The bank model checks the bound with fills counted, but it
-       issues the oldest request first. No testbench run streams fills
-       against a waiting read.
+     - ``+test=contention`` (at banks 0 and 3 a read waits for the macro port
+       while fills stream in one a cycle, is passed by four of them and is
+       answered six cycles late, and the reads of its sector inside the
+       stream return the last fill before them; at four ALU lanes, ``make
+       bench-lanes4``, at most ten cycles late), the bank model (the bound
+       with fills counted)
    * - 2
      - The network delivers an acquire's message after the response. The L1
        has no message to apply, completes the acquire and reads a stale line,
@@ -277,6 +282,5 @@ The protocol models, checked after the second review, found two more faults.
      - The L1 invalidates itself on the INV response of its own device or
        system acquire. For remote scope, delivery to the owner and the
        owner's part are left to the system.
-     - Partial. The spine model shows the fault with an unordered network.
-       No run checks invalidation on the response, as for case 3 of the
-       second review.
+     - ``+test=scopes``, as for case 3 of the second review, and the spine
+       model, which shows the fault with an unordered network

@@ -474,7 +474,8 @@ L1 completes an acquire on its response (``spine_plan_inv``):
 
 The testbench checks that an acquire's response has INV set and does not
 appear before its message has been taken, and that other responses still
-pass while inv_ready is held low.
+pass while inv_ready is held low. The testbench's L1 flash-invalidates on
+that response.
 
 Unordered invalidation network (``spine_network``):
 
@@ -485,8 +486,12 @@ Unordered invalidation network (``spine_network``):
 #. The consumer has no delivered message to apply, completes the acquire,
    and reads the stale D = 0.
 
-This case belongs to the testbench's L1 model, which must delay messages
-against responses to show which L1 rule the specification adopts.
+The testbench delivers the consumer's messages 400 cycles after they are
+taken, so that every acquire response arrives first. The consumer's L1
+flash-invalidates on the response, as the specification requires, and the
+scoreboard judges each read from an L1's cache against the sector as it was
+at that L1's last invalidation. An L1 that did not invalidate on the
+response would read the stale D there, and the run would fail.
 
 Count at the bank (``spine_plan_count``):
 
@@ -523,7 +528,12 @@ Fills (``bank_fill``):
    every cycle and every macro slot is a write.
 #. The read is not issued.
 
-The same case with fills shows whether the RTL bounds the wait.
+The testbench streams fills one a cycle to four sectors of a bank, behind a
+chain of fills to a fifth sector that leaves a fill ready in every cycle,
+and sends a read of another sector into the stream. The read must be
+answered no more than six cycles after its uncontended time, which is four
+fills passing it and the last of their writes. At four ALU lanes a fill
+issues every second cycle, so the bound is ten cycles.
 
 Findings
 --------
