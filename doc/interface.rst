@@ -157,9 +157,11 @@ changed or withdrawn. Its conditions are given below.
 A response beat is taken at a rising edge at which ``rsp_valid`` and
 ``rsp_ready`` are both high. Every beat has at least one valid lane. While
 ``rsp_valid`` is high and ``rsp_ready`` low, the whole beat is held unchanged.
-The fields of a lane whose ``rsp_lane_valid`` bit is low are 0. Lane *k* carries
-the responses to requests that arrived on lane *k*, whether bank *k* or the spine
-answers them.
+The fields of a lane whose ``rsp_lane_valid`` bit is low are 0, except in the
+two cycles after the edge at which ``rst_n`` is first sampled low (edge R under
+Reset), when ``rsp_valid`` is low and they can still show earlier responses.
+Lane *k* carries the responses to requests that arrived on lane *k*, whether
+bank *k* or the spine answers them.
 
 An invalidation beat is taken at a rising edge at which ``inv_valid`` and
 ``inv_ready`` are both high, with both slots. While ``inv_valid`` is high and
@@ -454,15 +456,15 @@ entry, and other responses pass it.
 
 A message request reserves one of the eight side-buffer entries when it leaves
 the beat register toward its lane, but only while two entries are free beyond
-those reserved by the earlier message requests of its beat. Otherwise it is
-held, and later requests of its source wait behind it. A held message request
-reserves its entry when it leaves the hold buffer. If all eight entries are
-taken at that moment, it is not performed, not counted and sends no message, and
-the spine answers it with RETRY on its own lane. RETRY is given for no other
-reason, so a message request that is not held always gets its entry. When
-several message requests compete for the last free entries, which of them is
-answered with RETRY is not specified. The STATUS register shows the entries in
-use.
+one for each message request in a lower lane of its beat, whether that request
+reserved its entry or was held. Otherwise it is held, and later requests of its
+source wait behind it. A held message request reserves its entry when it leaves
+the hold buffer. If all eight entries are taken at that moment, it is not
+performed, not counted and sends no message, and the spine answers it with RETRY
+on its own lane. RETRY is given for no other reason, so a message request that
+is not held always gets its entry. When several message requests compete for the
+last free entries, which of them is answered with RETRY is not specified. The
+STATUS register shows the entries in use.
 
 
 Config registers
@@ -552,12 +554,14 @@ the register snapshots.
 
 A counted request is counted for its source when it is dispatched from the beat
 register or the hold buffer towards its lane, not when it is sent to its bank.
-The count falls when its bank response reaches the spine band register, which is
-before the response is offered at the port. A release goes on toward its lane
-from the beat register only when the count of its source is zero and no other
-request of its source is in its beat. Otherwise it waits in the hold buffer
-until the count of its source is zero, including the counted requests of its
-source dispatched in the same cycle, and it is counted when it leaves.
+The count falls at the end of the cycle in which its bank response is held in
+the spine band register, which is before the response is offered at the port. A
+release in the beat register in that same cycle still sees the request counted.
+A release goes on toward its lane from the beat register only when the count of
+its source is zero and no other request of its source is in its beat. Otherwise
+it waits in the hold buffer until the count of its source is zero, including the
+counted requests of its source dispatched in the same cycle, and it is counted
+when it leaves.
 
 .. list-table::
    :header-rows: 1

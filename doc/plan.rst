@@ -119,8 +119,8 @@ Held entries enter their lane queue, not the band register, and only where the
 beats already promised by ``req_ready`` still fit.
 
 A message request in the beat register reserves a side-buffer entry only if two
-entries stay free beyond the reservations of the earlier message requests in its
-beat, so one entry is always left for the hold buffer. Otherwise it is held. A
+entries stay free beyond one for each message request in a lower lane of its
+beat, reserved or held, so one entry is always left for the hold buffer. Otherwise it is held. A
 held message request reserves its entry when it leaves the hold buffer, or, if
 all eight entries are taken, it is answered with RETRY through the answer
 register and has no effect. RETRY is given at no other point.
@@ -136,7 +136,10 @@ been taken, and the released responses of a lane leave oldest first.
 Each lane of the egress register takes a released side-buffer response of its
 lane first, then the answer register if its answer belongs to that lane, and
 then the head of its response queue. Idle lanes carry zeros, and the egress
-register loads zeros during reset.
+register loads zeros during reset. The lane valid bits clear at the edge that
+first sees ``rst_n`` low, but the lane words are loaded from the queues until
+the reset reaches them, so idle lanes can show earlier responses for two
+cycles.
 
 Bank
 ----

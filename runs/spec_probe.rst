@@ -1,0 +1,138 @@
+===========================================
+Probe of the RTL against the specification
+===========================================
+
+The frozen RTL was probed against the ports-and-registers specification in
+corners that the twelve testbench runs do not reach. The probe was a directed
+testbench that drives ``amu_top`` in Verilator and logs every transfer by edge
+number. It was a scratch bench and is not in the repository; the cases below
+say enough to rebuild it. It found four places where the RTL and the
+specification differ. None changes data or breaks an ordering rule, and each is
+a question of timing, of which request is held, or of idle field values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - #
+     - Specification before
+     - RTL, as seen
+     - Outcome
+   * - 1
+     - Handshakes: the fields of a lane whose ``rsp_lane_valid`` bit is low
+       are 0.
+     - With a response beat held by ``rsp_ready`` low and a one-cycle reset
+       (edge R), the lanes show the held words at edge R + 1 and words of the
+       queues at R + 2, with ``rsp_lane_valid`` low. Zeros from R + 3. The
+       egress clears the valid bits at R, while the lane words are loaded
+       until the reset reaches the queues.
+     - Specification corrected: the two cycles after R are excepted, since
+       ``rsp_valid`` is low and ``rsp_ready`` ignored then.
+   * - 2
+     - Invalidation messages: a message request reserves a side-buffer entry
+       only while two are free beyond those reserved by the earlier message
+       requests of its beat (non-releases older than releases).
+     - The count takes the message requests in lower lanes. A remote release
+       in lane 0 and an acquire in lane 1, with six entries in use: the
+       acquire is held and answered at 12 cycles instead of 10.
+     - Specification corrected to lane order.
+   * - 3
+     - Ordering: the count falls when the bank response reaches the spine
+       band register.
+     - A release in the beat register in the cycle in which its source's
+       last response is in the band register is held (answered at 13 cycles
+       instead of 10), because the zero flag is registered.
+     - Specification made exact: the count falls at the end of that cycle.
+   * - 4
+     - As 2: only requests that reserved are counted.
+     - A held message request in a lower lane is counted too. An acquire
+       behind a held acquire of another source is held, 12 cycles instead
+       of 10.
+     - Specification corrected: held requests in lower lanes count.
+
+The RTL was kept and the specification corrected for these reasons. Gating the
+response fields with their valid bits (deviation 1) was tried: it added 1,540
+cells to the spine's 67,481 after synthesis, and its first layout, in a scratch
+build, missed setup by 8.6 ps after the hold ECO (-129.0 ps at global route,
+on a write counter path). Deviation 3 would need the band register's decrement
+in the zero flag within the same cycle, on the write counter's paths, which were
+the worst at global route in that trial layout. Deviations 2 and 4 reserve at least as many entries as the
+specification did, so one entry is still always left for the hold buffer.
+
+Requests of one source were checked in the same setting, since a lane-ordered
+count could in principle hold the older of two requests: a release and an
+acquire of one source in either lane order, and two acquires of one source with
+room for one reservation, with lane 0 free or held behind another source's
+release. In each case the release was performed after the acquire, and no row
+of the ordering table was broken. Two acquires of one beat may be performed in
+either order, as the specification allows.
+
+The probe found the following as specified: reset timing for one-cycle and
+five-cycle resets (``req_ready`` at H + 20, first beat at H + 21); the first
+beat after a reset with a held response, a parked message and a held release;
+RETRY with the side buffer full, and the later requests of its source; 64-bit
+and 32-bit min, max, add and compare-and-swap on lane pairs and halves; writes
+and atomics with byte enables of zero; CTRL, OCCUPANCY, STATUS and COUNT
+access rules, reserved addresses and opcode 15. The request-class table, the
+write counters at their top value and the hold buffer at eight entries were
+read in the RTL only. Four-lane corners, the remaining rows of the ordering
+table and the ``req_ready`` lane-room condition were not probed.
+
+The testbench now checks in every run that idle response lanes and empty
+invalidation slots carry zeros, outside the two cycles after R. The check
+failed on the RTL before the exception was written (reset and random runs, at
+R + 1 and R + 2), and on two broken copies of the RTL: lane words not cleared
+when a response is taken (every run), and slot 1 of the invalidation port
+naming L1 1 when empty (every run).
+
+Deviations 2, 3 and 4 are now checked in two of the twelve runs, with the
+expected values taken from the corrected specification. In
+``+test=backpressure`` six side-buffer entries are kept reserved by acquires
+that wait behind chains of twenty writes on banks 2 and 3, and each case then
+sends one beat on lanes 0 and 1, with a STATUS read in lane 2 where its snapshot
+decides. In ``+test=scopes`` a device release and a STATUS read are taken so
+that the release is in the beat register in the cycle in which its source's only
+write has its response in the spine band register, and then one cycle later.
+The latencies below are for eight ALU lanes and were seen as expected. At four
+ALU lanes every bank response is one cycle later, and ``make bench-lanes4``
+saw 11 and 13, 13, 13 and 23, 11 and 21, 14 and 11 for the same cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Case
+     - Expected
+   * - Remote release in lane 0, acquire of another source in lane 1
+     - Release 10 cycles, acquire held (12), STATUS 0 held and 8 reserved
+   * - Acquire in lane 0 held behind another source's release to its sector,
+       acquire in lane 1
+     - Lane 1 acquire held (12), STATUS 2 held and 7 reserved
+   * - Release and acquire ADD of one source, release remote in lane 0
+     - Acquire held (12), release 21, answered after the acquire
+   * - The same with a device release in lane 0, or either release in lane 1
+     - Acquire 10, release 19, answered after the acquire
+   * - Release at the count's edge
+     - Held (13, behind the STATUS read), STATUS 1 held
+   * - Release one cycle later
+     - 10 cycles, STATUS 0 held
+
+Each new check failed on a broken copy of the RTL, built outside the
+repository, and the other checks of the two runs passed on all three copies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change to the copy
+     - Checks that failed
+   * - Reservations counted from lane 3 down
+     - ``backpressure``, 9: the lane-order case (both latencies and STATUS),
+       the held case and both same-source orders
+   * - Only message requests sent on to their lane counted
+     - ``backpressure``, 3: the held case and the remote release in lane 0
+       with its acquire
+   * - The zero flag also taking the band register's decrement of the same
+       cycle
+     - ``scopes``, 2: the release at the count's edge went on at 10 with STATUS
+       0 held. ``backpressure``, 4: every same-source release one cycle early
