@@ -462,3 +462,63 @@ column give the paths and the reasons.
      - 0
      - 17,949
      - `top_signoff <top_signoff.rst>`_
+   * - amu_top
+     - 8625555 with M9 straps at 10.8 um (trial, not adopted)
+     - Global route
+     - -88.6
+     - -3,329.5
+     - -11.9
+     - 369
+     -
+     - 17,419
+     - `top_signoff <top_signoff.rst>`_
+   * - amu_top
+     - Same
+     - Hold ECO, fill (extracted)
+     - -66.7
+     - -806.2
+     - +4.9
+     -
+     - 0
+     - 17,884
+     - `top_signoff <top_signoff.rst>`_
+   * - amu_top
+     - 8625555 with the response fields gated by their valid bits (trial, not adopted)
+     - Global route
+     - -129.0
+     - -234.7
+     - -3.3
+     - 304
+     -
+     - 17,724
+     - `spec_probe <spec_probe.rst>`_
+   * - amu_top
+     - Same
+     - Hold ECO, fill (extracted)
+     - -8.6
+     - -24.6
+     - +8.9
+     -
+     - 0
+     - 18,173
+     - `spec_probe <spec_probe.rst>`_
+   * - amu_bank
+     - 7285aeb, ``make signoff`` from a clean clone (layout as 8625555)
+     - Sign-off, whole (PASS)
+     - +38.6
+     - 0
+     - +7.4
+     -
+     - 0
+     - 2,370
+     - `top_signoff <top_signoff.rst>`_
+   * - amu_top
+     - Same
+     - Sign-off, whole (OPEN: size, ir)
+     - +15.8
+     - 0
+     - +5.0
+     -
+     - 0
+     - 17,949
+     - `top_signoff <top_signoff.rst>`_

@@ -137,7 +137,9 @@ minutes:
 Two more draws of windows, as the command allows for a review, found no
 marker either: the top's deck with ``--seed 1`` (another 305 windows, which
 cross the banks' merged layout too) and the bank's own with ``--seed 1`` and
-``--seed 2`` (36 windows each), all in the same clone.
+``--seed 2`` (36 windows each), all in the same clone. Later, ``--only drc``
+with ``--seed 2`` and ``--seed 3`` on the same layout passed as well (305
+windows each, 90 minutes each side by side).
 
 The other checks that ended passed too: lock, bench, design, structure,
 placement, coverage, crossings, equiv, rtl, grid, macros, parasitics and
@@ -185,3 +187,84 @@ The top's whole run thus gives SIGNOFF OPEN: 27 checks pass, and the two
 that do not, size and the IR drop read at the banks' single nodes (a row
 marked as a fault of the check's model), are in ``signoff/pending``. The
 top, and the design, are not signed off.
+
+Denser M9 straps, not adopted
+=============================
+
+A trial layout halved the pitch of the top's M9 straps to 10.8 um, so that
+the stacked vias onto the banks' M6 pins stand twice as often along each pin.
+Everything else was as in 8625555. It was built to GDS in a scratch build and
+measured with the project's own scripts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - M9 at 21.6 um (8625555)
+     - M9 at 10.8 um (trial)
+   * - ``make measure-ir-feeds``, per copy and supply
+     - 1.17% to 1.50%
+     - 1.00% to 1.29%
+   * - ``make measure-ir-top``, the top's cells (VDD, VSS)
+     - 0.998%, 0.989%
+     - 0.865%, 0.920%
+   * - Setup at global route (SS)
+     - -31.2 ps
+     - -88.6 ps (``scan_en`` to a band register's SE pin)
+   * - Setup after the hold ECO (SS, extracted)
+     - +12.5 ps
+     - -66.7 ps
+   * - Overflow at global route
+     - 369
+     - 369
+
+The trial's worst path after routing runs from ``u_bank0/brsp_valid`` through
+three hold buffers that the repair at global route put on the bank's output
+net, then through the side buffer's slot logic to ``u_side.slot_l1[10]``. The
+placement and the hold repair came out differently, and why the denser straps
+moved them is not yet known. The drop gained 0.1 to 0.2 points against a setup
+miss of 67 ps, so the layout keeps the 21.6 um pitch and no sign-off check was
+run on the trial.
+
+Whole make signoff from a clean clone
+=====================================
+
+``make signoff SIGNOFF_JOBS=10 NUM_CORES=8`` ran from a clean clone of 7285aeb
+as one command: synthesis and layout of both levels, the hand-off views, the
+sign-off run of each level and then the project's own checks. Both layouts
+came out byte for byte the same as those of 8625555 (``final.def`` of each
+level compared), since no later commit touched the RTL, the constraints or the
+flow. The layout took 30 minutes, the bank's run 10 and the top's 259, the
+audit being the last to end (about 15 minutes more than before, beside two
+review draws of the deck).
+
+.. code-block:: text
+
+    SIGNOFF PASS amu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    OPEN  size         1 of 2 items passed, 76 s
+            fail cells: 67338 cells (at most 45000), buffers and ties aside; 30000 planned
+    OPEN  ir           0 of 2 items passed, 2804 s
+            fail drop/VDD: 8.0467 % (at most 1.5), 56.3 mV at u_bank2 (299.925, 209.607)
+            fail drop/VSS: 6.8419 % (at most 1.5), 47.9 mV at u_bank2 (299.925, 209.223)
+    PASS  drc          3 of 3 items passed, 5303 s
+    PASS  sdc          20 of 20 items passed, 15563 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN amu_top (not signed off): 28 passed; open: size, ir; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure is that of the earlier runs: the bank at +38.6 ps setup and
++7.4 ps hold, the top at +15.8 ps setup (SS) and +5.0 ps hold (FF), 27 of 30
+mutants at the top. The record check, which compares the run's main figures
+with ``runs/signoff.csv`` within 2%, passed with all 16. The IR drop check
+gave the same 8.0467% and 6.8419% as the earlier whole run, and so did a run of
+``--only ir`` on the same layout, made again before this one to see whether the
+check had changed. The top is therefore still not signed off, for the same two
+items.
+
+The project's own checks then ran in the same command and all passed:
+check-floorplan, check-floorplan-top, netsim, timing-flat (SS +3.8 ps setup,
++30.2 ps hold; FF +221.5 ps and +6.1 ps), timing-clock, timing-cases,
+measure-bank (IR 0.951% and 0.799%) and measure-top (the top's cells 0.998%
+and 0.989%, with the bank 1.949% and 1.788% of 3%). The command took 286
+minutes and exited with status 1, as its recipe gives whenever a level's
+verdict is not PASS.
