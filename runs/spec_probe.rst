@@ -136,3 +136,37 @@ repository, and the other checks of the two runs passed on all three copies:
        cycle
      - ``scopes``, 2: the release at the count's edge went on at 10 with STATUS
        0 held. ``backpressure``, 4: every same-source release one cycle early
+
+The checks were then widened to the far banks and to other numbers of
+reserved entries, each expected figure again taken from the specification.
+The release at the count's edge now also runs with its source's write on bank
+2 (release in lane 0) and on bank 3 (release in lane 2), where the band
+register holds the response in cycle 10. The lane-order reservation runs with
+4 to 7 entries reserved and with two or three message requests in the beat,
+and the held case with five reserved as well as six. With seven reserved both
+message requests of the beat are held, the acquire leaves the hold buffer
+first, as non-releases count as older, and takes the last entry, so the remote
+release is answered with RETRY. Every case was seen as expected, at eight and
+at four ALU lanes, in Verilator and in the simulator, and each new check
+failed once on an expected figure changed by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Case
+     - Expected at eight lanes
+   * - Release at the count's edge, write on bank 2, release in lane 0
+     - Held (13), one cycle later 10, STATUS 1 then 0 held
+   * - The same, write on bank 3, release in lane 2
+     - Held (15), one cycle later 12
+   * - Lane order, five reserved
+     - Release and acquire 10, both with INV, STATUS 7 reserved
+   * - Lane order, seven reserved
+     - Acquire held (12), release RETRY, STATUS 1 held and 8 reserved
+   * - Three message requests, four reserved
+     - 10, 10 and 12, STATUS 7 reserved
+   * - Three message requests, five reserved
+     - 10, 10 and lane 2 held (14), STATUS 8 reserved
+   * - Held case, five reserved
+     - Lane 1 acquire 10, STATUS 2 held and 6 reserved
