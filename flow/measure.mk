@@ -21,7 +21,7 @@ BANK_MEASURE_LEFS := $(SC_LEF) $(BANK_LEFS)
 TOP_MEASURE_LEFS := $(SC_LEF) $(TOP_LEFS)
 
 .PHONY: measure-bank measure-top measure-utilization measure-channels measure-layers-bank measure-layers-top \
-  measure-slvt-bank measure-slvt-top measure-ir-bank measure-ir-top measure-ir-feeds
+  measure-slvt-bank measure-slvt-top measure-ir-bank measure-ir-top measure-ir-feeds measure-hold
 
 measure-bank: measure-utilization measure-layers-bank measure-slvt-bank measure-ir-bank
 measure-top: measure-channels measure-layers-top measure-slvt-top measure-ir-top
@@ -136,3 +136,9 @@ measure-ir-fed:
 	@awk -v inst=$(FEED_INSTANCE) -v volts=$(SUPPLY_VOLTAGE) '/^drop_mv_/ { net = substr($$1, 9); \
 	  printf "amu_bank as %s, fed at the top'"'"'s vias: IR drop on %s %.3f%% (not judged)\n", inst, net, $$2 / 10 / volts }' \
 	  $(MEASURE_DIR)/feeds/$(FEED_INSTANCE)/ir_drop.tsv
+
+# where the hold repair's buffers end, and the scan hops by leaf net of the clock tree (not judged)
+measure-hold:
+	$(call measure_need,$(BANK_DIR)/final.v $(TOP_DIR)/final.v)
+	$(PYTHON) $(MEASURE_SCRIPTS)/hold_sinks.py --netlist $(BANK_DIR)/final.v
+	$(PYTHON) $(MEASURE_SCRIPTS)/hold_sinks.py --netlist $(TOP_DIR)/final.v

@@ -173,6 +173,89 @@ leave a few picoseconds short at the fast corner, and on the ingress inputs,
 whose minimum input delay is 0 at the mean clock arrival while the ingress flops
 are clocked some 30 ps after that arrival.
 
+``make measure-hold`` counts where the hold buffers end, on the final netlists
+that ``make signoff`` rebuilt at 14ac41b (the layout of 8625555):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - amu_top
+     - amu_bank
+   * - Hold buffers
+     - 29,915
+     - 2,396
+   * - On chains that end at a scan input (SI)
+     - 25,103
+     - 40
+   * - On chains that end at a flop's D pin
+     - 4,282
+     - 584
+   * - Scan hops within one leaf net of the tree, and their buffers
+     - 2,257, none
+     - 1,528, none
+   * - Scan hops between leaf nets, and their buffers
+     - 21,737, 25,170
+     - 658, 34
+
+At the top, nine scan hops in ten join flops on different leaf nets, and such
+a hop needs 1.16 hold buffers on average, while a hop within a leaf needs
+none. Two trial layouts in a scratch build tested ways to spend fewer buffers,
+each from the placement of 8625555, and neither is adopted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - 8625555
+     - Scan reordered by leaf net after the tree
+     - Delay cells (HB1xp67 to HB4xp67) free for hold repair
+   * - Scan hops between leaf nets
+     - 22,582
+     - 2,828
+     - 22,582
+   * - Scan wire (hop length)
+     - 53 mm
+     - 135 mm
+     - 53 mm
+   * - Cells after the tree
+     - 99,497
+     - 86,905 (first reorder)
+     - 96,622
+   * - Cells at global route
+     - 107,031
+     - 92,358
+     - 106,164
+   * - Setup at global route (SS)
+     - -31.2 ps
+     - -165.3 ps
+     - -115.9 ps
+   * - Overflow at global route
+     - 369
+     - 1,274 (limit 800)
+     - 312
+   * - After the hold ECO: setup, hold, cells
+     - +12.5 ps, +6.1 ps, 113,189
+     - not routed
+     - +5.5 ps, +9.0 ps, 111,623
+
+The reorder kept each chain's flops and ports and, after the tree was built,
+visited the flops of each leaf net together: leaves in the placed order of
+their middle flops, and the flops of a leaf by nearest neighbour. It removed
+seven in eight hops between leaves, but the flops of one leaf share their area
+with those of other leaves, so the scan wire grew 2.5 times. A first version,
+which kept the placed order within a leaf, grew it 3.5 times (4,020 overflow).
+The global route then overflowed and its worst path, from a lane's credit
+count to a band register, ran through a 39 fF detour at 512 ps of slew.
+
+With the delay cells free, hold repair took HB1xp67 for 24,130 of 28,408
+buffers, the smallest of them, so the count fell by 5% and the area of the
+top's cells by 4% (17,251 against 17,949 um2). Setup at global route was
+84.7 ps worse and 7.0 ps worse after the hold ECO, so the layout keeps the
+platform's list of cells. No sign-off check was run on either trial.
+
 Flat timing
 ===========
 
