@@ -24,7 +24,7 @@ TOP_MEASURE_LEFS := $(SC_LEF) $(TOP_LEFS)
   measure-slvt-bank measure-slvt-top measure-ir-bank measure-ir-top measure-ir-feeds measure-hold
 
 measure-bank: measure-utilization measure-layers-bank measure-slvt-bank measure-ir-bank
-measure-top: measure-channels measure-layers-top measure-slvt-top measure-ir-top
+measure-top: measure-channels measure-layers-top measure-slvt-top measure-ir-top measure-ir-feeds
 
 # $(call measure_need,FILES) fails on a missing input rather than building it
 measure_need = @for file in $(1); do test -f $$file || { echo "$$file: missing: FAIL"; exit 1; }; done
@@ -111,11 +111,12 @@ measure-ir-top: measure-ir-bank
 
 # The partition's own analysis feeds its M6 pins along their whole length. Here each copy is fed only
 # where the top's via stacks land on those pins, which adds the pins' own resistance between the
-# stacks. The vias and the top's mesh are left out, so the figures are not judged.
+# stacks. Each copy is held to the bank's share, and with the top's worst drop to the sum of both.
+# The stacked vias themselves are in neither analysis.
 FEED_LAYER := M6
 FEED_INSTANCES := u_bank0 u_bank1 u_bank2 u_bank3
 
-measure-ir-feeds:
+measure-ir-feeds: measure-ir-top
 	$(call measure_need,$(MEASURE_TOP_ODB) $(BANK_DIR)/final.odb)
 	@mkdir -p $(MEASURE_DIR)/feeds
 	$(top_env) MEASURE_ODB=$(MEASURE_TOP_ODB) FEED_TSV=$(MEASURE_DIR)/feeds/feeds.tsv FEED_LAYER=$(FEED_LAYER) \
@@ -127,15 +128,17 @@ measure-ir-feeds:
 	    $(MEASURE_SCRIPTS)/fed_partition.tcl > $(MEASURE_DIR)/feeds/$$inst.log 2>&1 \
 	    || { tail -20 $(MEASURE_DIR)/feeds/$$inst.log; exit 1; }; \
 	done
-	@for inst in $(FEED_INSTANCES); do \
-	  $(MAKE) --no-print-directory measure-ir-fed FEED_INSTANCE=$$inst || exit 1; \
-	done
+	@failed=0; for inst in $(FEED_INSTANCES); do \
+	  $(MAKE) --no-print-directory measure-ir-fed FEED_INSTANCE=$$inst || failed=1; \
+	done; exit $$failed
 
 measure-ir-fed:
 	$(call run_ir,$(bank_env),$(MEASURE_DIR)/feeds/$(FEED_INSTANCE).odb,$(MEASURE_DIR)/feeds/$(FEED_INSTANCE),$(MACRO_POWER_MW))
-	@awk -v inst=$(FEED_INSTANCE) -v volts=$(SUPPLY_VOLTAGE) '/^drop_mv_/ { net = substr($$1, 9); \
-	  printf "amu_bank as %s, fed at the top'"'"'s vias: IR drop on %s %.3f%% (not judged)\n", inst, net, $$2 / 10 / volts }' \
-	  $(MEASURE_DIR)/feeds/$(FEED_INSTANCE)/ir_drop.tsv
+	$(PYTHON) $(MEASURE_SCRIPTS)/ir_drop.py --level "amu_bank as $(FEED_INSTANCE), fed at the top's vias" \
+	  --figures $(MEASURE_DIR)/feeds/$(FEED_INSTANCE)/ir_drop.tsv --limits signoff/amu_bank.limits.toml
+	$(PYTHON) $(MEASURE_SCRIPTS)/ir_drop.py --level amu_top --figures $(MEASURE_DIR)/amu_top/ir_drop.tsv \
+	  --limits signoff/amu_top.limits.toml --inner "$(FEED_INSTANCE) fed at the vias" \
+	  $(MEASURE_DIR)/feeds/$(FEED_INSTANCE)/ir_drop.tsv signoff/amu_bank.limits.toml
 
 # where the hold repair's buffers end, and the scan hops by leaf net of the clock tree (not judged)
 measure-hold:
