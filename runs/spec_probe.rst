@@ -170,3 +170,53 @@ failed once on an expected figure changed by one.
      - 10, 10 and lane 2 held (14), STATUS 8 reserved
    * - Held case, five reserved
      - Lane 1 acquire 10, STATUS 2 held and 6 reserved
+
+Ordering table and req_ready
+============================
+
+The rows of the ordering table and the conditions for ``req_ready`` that the
+probe left out were then checked in the testbench, again from the
+specification's text. Each row was traced to the run that checks it at the
+port, and stimulus was added where none did:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Row or condition
+     - Check added (run)
+   * - A release and earlier fills or config requests of its source
+     - A system release whose source has a fill behind 16 writes and a bank
+       config read in flight is answered in the uncontended time
+       (``scopes``)
+   * - An acquire and later requests of its source
+     - A read behind its source's own outstanding acquire is answered in the
+       uncontended time (``scopes``)
+   * - A remote-scoped request and the owner's requests
+     - A remote release with the owner's write outstanding is answered in the
+       uncontended time with INV; it holds none of the owner's reads to other
+       sectors, and the owner's later read of its sector returns the
+       release's data (``scopes``)
+   * - A config request and the held requests of its source
+     - Two STATUS reads of one source behind its held release see one held
+       entry and then none (``scopes``)
+   * - A request answered with RETRY and later requests
+     - A read of another source held behind the retried remote write returns
+       the sector without that write (``backpressure``)
+   * - ``req_ready`` and the hold buffer
+     - In every cycle whose hold entries, placed requests and beat lanes come
+       to more than four, ``req_ready`` is low in the next; four-lane beats
+       are taken every second cycle while requests are held (``scopes``)
+   * - ``req_ready`` and a bank out of credits
+     - With ``rsp_ready`` low, reads to bank 0 alone are taken 45 times (32
+       credits, ten response-queue entries, the egress register and two
+       lane-queue entries), and then the port stays stopped, also for a beat
+       to bank 1 (``backpressure``)
+
+The other rows were already checked, or leave the order unspecified and are
+judged by their data only. Every new check passed at eight and at four ALU
+lanes, in Verilator and in the simulator, and each failed once on an expected
+figure made wrong. Two things are still not checked: that forwarded atomics,
+as well as fills, pass a waiting read at most four times in a row, and that
+``req_ready`` is high whenever its conditions hold, which the specification
+does not require.
