@@ -503,7 +503,7 @@ column give the paths and the reasons.
      - 18,173
      - `spec_probe <spec_probe.rst>`_
    * - amu_bank
-     - 7285aeb, ``make signoff`` from a clean clone (layout as 8625555)
+     - 14ac41b, ``make signoff`` from a clean clone (layout as 8625555)
      - Sign-off, whole (PASS)
      - +38.6
      - 0

@@ -230,41 +230,47 @@ run on the trial.
 Whole make signoff from a clean clone
 =====================================
 
-``make signoff SIGNOFF_JOBS=10 NUM_CORES=8`` ran from a clean clone of 7285aeb
+``make signoff SIGNOFF_JOBS=10 NUM_CORES=8`` ran from a clean clone of 14ac41b
 as one command: synthesis and layout of both levels, the hand-off views, the
-sign-off run of each level and then the project's own checks. Both layouts
-came out byte for byte the same as those of 8625555 (``final.def`` of each
-level compared), since no later commit touched the RTL, the constraints or the
-flow. The layout took 30 minutes, the bank's run 10 and the top's 259, the
-audit being the last to end (about 15 minutes more than before, beside two
-review draws of the deck).
+sign-off run of each level and then the project's own checks. No commit after
+8625555 touched the RTL, the constraints or the flow, and every layout figure
+came out as that layout's (113,189 cells at the top, +12.5 ps and +6.1 ps after
+the hold ECO). The MD5 sums of the final DEFs are 7409b24111f864361a2d616c2abc2e6a (top)
+and 89f20db9762a7b4cb0c6591e8746abd0 (bank), for later rebuilds to compare. On this machine
+the layout of both levels took 7 minutes, the bank's run 6 and the top's 118,
+the constraint audit being the last to end.
 
 .. code-block:: text
 
     SIGNOFF PASS amu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-    OPEN  size         1 of 2 items passed, 76 s
+    OPEN  size         1 of 2 items passed, 33 s
             fail cells: 67338 cells (at most 45000), buffers and ties aside; 30000 planned
-    OPEN  ir           0 of 2 items passed, 2804 s
+    PASS  mutants      2 of 2 items passed, 1709 s
+    OPEN  ir           0 of 2 items passed, 1711 s
             fail drop/VDD: 8.0467 % (at most 1.5), 56.3 mV at u_bank2 (299.925, 209.607)
             fail drop/VSS: 6.8419 % (at most 1.5), 47.9 mV at u_bank2 (299.925, 209.223)
-    PASS  drc          3 of 3 items passed, 5303 s
-    PASS  sdc          20 of 20 items passed, 15563 s
+    PASS  drc          3 of 3 items passed, 2819 s
+    PASS  sdc          20 of 20 items passed, 7068 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF OPEN amu_top (not signed off): 28 passed; open: size, ir; not applicable: frozen, antenna, rebuilt, faults
 
-Every figure is that of the earlier runs: the bank at +38.6 ps setup and
-+7.4 ps hold, the top at +15.8 ps setup (SS) and +5.0 ps hold (FF), 27 of 30
-mutants at the top. The record check, which compares the run's main figures
-with ``runs/signoff.csv`` within 2%, passed with all 16. The IR drop check
-gave the same 8.0467% and 6.8419% as the earlier whole run, and so did a run of
-``--only ir`` on the same layout, made again before this one to see whether the
-check had changed. The top is therefore still not signed off, for the same two
-items.
+Every figure is that of the earlier whole runs on this layout: the bank at
++38.6 ps setup, +7.4 ps hold and 0.71% drop, the top at +15.8 ps setup (SS),
++5.0 ps hold (FF) and 296.7 mW, 27 of 30 mutants at the top with the same
+three survivors. The record check, which compares the run's main figures with
+``runs/signoff.csv`` within 2%, passed with all 16. The IR drop check, tried
+again with sign-off 1.6d, gave the same 8.0467% and 6.8419%, so its row stays
+open as a fault of the check's model. The top is therefore still not signed
+off, for the same two items.
 
 The project's own checks then ran in the same command and all passed:
 check-floorplan, check-floorplan-top, netsim, timing-flat (SS +3.8 ps setup,
 +30.2 ps hold; FF +221.5 ps and +6.1 ps), timing-clock, timing-cases,
 measure-bank (IR 0.951% and 0.799%) and measure-top (the top's cells 0.998%
-and 0.989%, with the bank 1.949% and 1.788% of 3%). The command took 286
-minutes and exited with status 1, as its recipe gives whenever a level's
-verdict is not PASS.
+and 0.989%, with the bank 1.949% and 1.788% of 3%). The command exited with
+status 1, as its recipe gives whenever a level's verdict is not PASS.
+
+``make measure-ir-feeds``, judged since 2bd25f8 and now part of
+``measure-top``, ran on the same layout afterwards: each bank copy fed only at
+the top's via stacks drops 1.17% to 1.50% (u_bank3's VSS, 1.495%), within the
+bank's 1.5%, and at most 2.484% with the top's worst cell, within 3%.
