@@ -227,6 +227,17 @@ moved them is not yet known. The drop gained 0.1 to 0.2 points against a setup
 miss of 67 ps, so the layout keeps the 21.6 um pitch and no sign-off check was
 run on the trial.
 
+The trial was built again in a later session, with the same figures (-88.6 ps
+at global route, -66.7 ps after the hold ECO). Its worst path after routing
+carries eight hold buffers, three behind ``u_bank0/brsp_valid`` and five in
+front of ``u_side.slot_l1[10]``, about 300 ps of the path, which the hold
+repair at global route had put on branches shared with short paths. A setup
+repair before the hold repair in the ECO, on the extracted wires, then resized
+65 cells and brought the routed figure to +0.4 ps with a margin of 10 ps and
+-0.6 ps with 25 ps, the worst path becoming ``rsp_ready`` into an egress clock
+gate's enable. Neither leaves margin, and the setup repair would also change
+the adopted layout, so neither change was kept.
+
 Whole make signoff from a clean clone
 =====================================
 
