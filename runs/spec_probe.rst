@@ -216,9 +216,9 @@ port, and stimulus was added where none did:
 The other rows were already checked, or leave the order unspecified and are
 judged by their data only. Every new check passed at eight and at four ALU
 lanes, in Verilator and in the simulator, and each failed once on an expected
-figure made wrong. Two things are still not checked at the port: that
-forwarded atomics, as well as fills, pass a waiting read at most four times in
-a row (the contention run bounds that wait at 200 cycles, and the bank model
-checks the exact bound), and that
+figure made wrong. One thing is still not checked at the port: that
 ``req_ready`` is high whenever its conditions hold, which the specification
-does not require.
+does not require. That forwarded atomics, as well as fills, pass a waiting
+read at most four times in a row was checked later in the contention run,
+where the read is answered six cycles late at eight ALU lanes and eight or
+nine at four, the most that four passing atomics and their writes allow.
