@@ -139,7 +139,10 @@ marker either: the top's deck with ``--seed 1`` (another 305 windows, which
 cross the banks' merged layout too) and the bank's own with ``--seed 1`` and
 ``--seed 2`` (36 windows each), all in the same clone. Later, ``--only drc``
 with ``--seed 2`` and ``--seed 3`` on the same layout passed as well (305
-windows each, 90 minutes each side by side).
+windows each, 90 minutes each side by side). On the layout rebuilt at 14ac41b, the
+top's deck with seeds 4 to 8 and the bank's with seeds 3 and 4 passed too
+(``signoff run ... --only drc --seed N``, 305 and 36 windows a draw, 50 to 72
+minutes for a top draw beside the others).
 
 The other checks that ended passed too: lock, bench, design, structure,
 placement, coverage, crossings, equiv, rtl, grid, macros, parasitics and
