@@ -57,3 +57,12 @@ read right behind it after 18 to 34 writes to one bank, which puts the pair in
 entries 11 to 19; the read must return the written value, since config
 requests of one source to one bank keep their order. The bank is back at 30 of
 30 and 20 of 20, and the top stays at 27 of 30 and 20 of 20.
+
+In the CI trial at 96d90fa the mutants check's own proof settled the third
+survivor, mutant 28 (hold entry 7 written from lane 1), as equivalent, where
+every earlier run's proof had run out of time, among them the CI trial at
+7df3e03 on the same machine with other runs beside it. That run counts 28 of
+30 (93.3%) and 20 of 20. The same bench and RTL were judged both times, so
+whether the proof ends depends on the run's time, and 27 of 30 stays the
+figure of the whole sign-off runs. Mutants 12 and 14, the open clock gates,
+still survive.
