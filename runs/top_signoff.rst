@@ -230,7 +230,7 @@ moved them is not yet known. The drop gained 0.1 to 0.2 points against a setup
 miss of 67 ps, so the layout keeps the 21.6 um pitch and no sign-off check was
 run on the trial.
 
-The trial was built again in a later session, with the same figures (-88.6 ps
+The trial was built again on the layout of 8625555, with the same figures (-88.6 ps
 at global route, -66.7 ps after the hold ECO). Its worst path after routing
 carries eight hold buffers, three behind ``u_bank0/brsp_valid`` and five in
 front of ``u_side.slot_l1[10]``, about 300 ps of the path, which the hold
