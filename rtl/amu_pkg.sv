@@ -18,7 +18,7 @@ package amu_pkg;
   localparam int RESET_STRETCH = 16;
   localparam int FAR_STAGES = 1;
   localparam int BANK_SCAN_CHAINS = 4;
-  localparam int SPINE_SCAN_CHAINS = 4;
+  localparam int SPINE_SCAN_CHAINS = 16;
   localparam int TOP_SCAN_CHAINS = SPINE_SCAN_CHAINS + BANKS * BANK_SCAN_CHAINS;
 
   // opcodes

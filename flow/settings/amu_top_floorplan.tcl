@@ -19,7 +19,7 @@ set request_layers {M4 M6}
 set response_layers {M5 M7}
 set pin_layers {M4 M5 M6 M7}
 set scan_enable_layer M6
-set pin_sides {req_* left clk left rst_n left {scan_*[[]1[2-9][]]} right scan_* left rsp_* bottom inv_* notch}
+set pin_sides {req_* left clk left rst_n left {scan_*[[]2[4-9][]]} right {scan_*[[]3[01][]]} right scan_* left rsp_* bottom inv_* notch}
 set bank_scan_ports {scan_in* scan_out*}
 set west_ports {req_* clk rst_n scan_*}
 set south_ports {rsp_*}

@@ -1,4 +1,4 @@
-set scan_chains 4
+set scan_chains 16
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
