@@ -819,19 +819,34 @@ Scan
 
 The design is full scan with mux-D scan flops, shifted at 100 MHz with
 ``scan_en`` held high. Each bank has four chains, stitched by location after its
-first global placement. The spine has four chains of its own, stitched the same
-way in the top. The top passes each bank's chains through to its own pins.
+first global placement. The spine has 16 chains of its own, so that a pattern
+needs no more shift cycles than the longest chain holds. They are stitched in
+the top after its first global placement, each chain in a strip of the spine
+from west to east, north through the west half of its strip and back south
+through the east half. Once the clock tree is built, each chain is ordered again
+within tiles of 3 um along its path, and within a tile the flops of one leaf
+net of the tree follow one another. A hop between flops of one leaf net needs
+no hold buffer, and one between two leaf nets needs buffers for the skew
+between them. The top passes each bank's chains through to its own pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 30 30
 
    * - Top pins
      - Chains
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - The spine's chains 0 to 3
-   * - ``scan_in[4k+7:4k+4]``, ``scan_out[4k+7:4k+4]``
+     - Flops per chain
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - The spine's chains 0 to 15
+     - 1,583 (chain 0) and 1,582
+   * - ``scan_in[4k+19:4k+16]``, ``scan_out[4k+19:4k+16]``
      - Chains 0 to 3 of bank *k* (``u_bank``\ *k*)
+     - 558 (chain 0) and 557
+
+The flops of a chain do not all belong to one leaf net, because most of the
+spine's registers sit behind one of 76 clock gates, each with its own subtree,
+and the flops of neighbouring registers behind different gates lie side by
+side. Only registers behind one gate can share a leaf net.
 
 In the RTL the scan outputs of both levels are tied low and the top wires the
 bank chains through. The chains exist only in the netlist after stitching, and

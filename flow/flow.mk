@@ -208,7 +208,7 @@ $(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.def $(TOP_DIR)/4_place.v $(TOP_DIR)/sc
 $(TOP_DIR)/5_cts.sum: $(TOP_DIR)/4_place.odb $(FLOW)/top/cts.tcl $(call settings,amu_top,floorplan scan place cts) $(COMMON) \
   $(call hooks,amu_top,cts) FORCE
 	$(inputs_sum)
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.sum
+$(TOP_DIR)/5_cts.odb $(TOP_DIR)/scan_chains_cts.tsv &: $(TOP_DIR)/5_cts.sum
 	$(call run_stage,$(top_env),$(FLOW)/top/cts.tcl,$(TOP_DIR)/logs/5_cts.log)
 
 $(TOP_DIR)/6_global_route.sum: $(TOP_DIR)/5_cts.odb $(FLOW)/common/route.tcl $(call settings,amu_top,floorplan scan place cts route) \

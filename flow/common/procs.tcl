@@ -387,6 +387,98 @@ proc stitch_scan_chains {chains in_port out_port band chain_file} {
   close $out
 }
 
+# Once the tree is built, each chain visits its flops tile by tile, in tiles of rows along its own
+# path, and within a tile the flops of one leaf net of the tree one after another. A hop between
+# two leaves needs hold buffers for the skew between them, and a hop within one needs none.
+proc order_chains_by_leaf {chains out_port tile placed_file chain_file} {
+  set block [ord::get_db_block]
+  set by_name {}
+  foreach inst [scan_flops] {
+    dict set by_name [string map {\\ ""} [$inst getName]] $inst
+  }
+  set order {}
+  set in [open $placed_file]
+  gets $in
+  while {[gets $in line] >= 0} {
+    lassign [split $line \t] chain position name
+    dict lappend order $chain [dict get $by_name $name]
+  }
+  close $in
+
+  set tile [dbu $tile]
+  set out [open $chain_file w]
+  puts $out "chain\tposition\tinstance\tinverted"
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set stitched [dict get $order $chain]
+    set half [expr {[llength $stitched] / 2}]
+    set visit {}
+    foreach part [list [lrange $stitched 0 [expr {$half - 1}]] [lrange $stitched $half end]] up {1 0} {
+      set tiles {}
+      foreach inst $part {
+        lassign [instance_center $inst] x y
+        dict lappend tiles [expr {$y / $tile}] $inst
+      }
+      set keys [lsort -integer [dict keys $tiles]]
+      if {!$up} {
+        set keys [lreverse $keys]
+      }
+      foreach key $keys {
+        set leaves {}
+        foreach inst [dict get $tiles $key] {
+          dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        foreach members [dict values $leaves] {
+          lappend visit {*}$members
+        }
+      }
+    }
+
+    # the scan output's first load behind the last flop
+    set net [[$block findBTerm [lindex [port_bits $out_port] $chain]] getNet]
+    set tail [lindex [$net getBTerms] 0]
+    while {1} {
+      set driver [$net getFirstOutput]
+      set inst [$driver getInst]
+      if {[$inst findITerm SI] ne "NULL"} break
+      set tail [$inst findITerm A]
+      set net [$tail getNet]
+    }
+
+    set previous [[[lindex $stitched 0] findITerm SI] getNet]
+    set position 0
+    foreach inst $visit {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      puts $out "$chain\t$position\t[string map {\\ ""} [$inst getName]]\t[expr {$position % 2}]"
+      incr position
+    }
+    $tail disconnect
+    $tail connect $previous
+  }
+  close $out
+
+  # repeaters of the old hops, left without loads
+  set removed 0
+  set idle 1
+  while {$idle} {
+    set idle 0
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set idle 1
+      }
+    }
+  }
+  puts "scan: chains ordered by leaf net in tiles of [microns $tile] um, $removed idle repeaters removed"
+}
+
 # drop a constant net and its tie cell once nothing reads it
 proc release_tie {net} {
   set loads 0
