@@ -9,7 +9,7 @@ NETSIM_DIR := $(BUILD)/netsim
 NETSIM_BANK_NETLIST ?= $(BUILD)/amu_bank/handoff/amu_bank.v
 NETSIM_BANK_CHAINS ?= $(BUILD)/amu_bank/scan_chains.tsv
 NETSIM_TOP_NETLIST ?= $(BUILD)/amu_top/final.v
-NETSIM_TOP_CHAINS ?= $(BUILD)/amu_top/scan_chains.tsv
+NETSIM_TOP_CHAINS ?= $(BUILD)/amu_top/scan_chains_cts.tsv
 
 # The spine holds each bank in reset for 19 cycles at least, and one cycle of rst_n is a complete
 # reset of the top.
