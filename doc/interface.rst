@@ -38,12 +38,12 @@ Top-level ports
        function mode
    * - ``scan_in``
      - in
-     - 20
-     - Scan chain inputs. Bits [3:0] feed the spine's chains, bits [4k+7:4k+4]
-       the chains of bank *k*
+     - 32
+     - Scan chain inputs. Bits [15:0] feed the spine's chains, bits
+       [4k+19:4k+16] the chains of bank *k*
    * - ``scan_out``
      - out
-     - 20
+     - 32
      - Scan chain outputs, numbered as ``scan_in``
    * - ``req_valid``
      - in
