@@ -21,7 +21,8 @@ BANK_MEASURE_LEFS := $(SC_LEF) $(BANK_LEFS)
 TOP_MEASURE_LEFS := $(SC_LEF) $(TOP_LEFS)
 
 .PHONY: measure-bank measure-top measure-utilization measure-channels measure-layers-bank measure-layers-top \
-  measure-slvt-bank measure-slvt-top measure-ir-bank measure-ir-top measure-ir-feeds measure-hold
+  measure-slvt-bank measure-slvt-top measure-ir-bank measure-ir-top measure-ir-feeds measure-ir-fed \
+  measure-ir-thin-stacks measure-hold
 
 measure-bank: measure-utilization measure-layers-bank measure-slvt-bank measure-ir-bank
 measure-top: measure-channels measure-layers-top measure-slvt-top measure-ir-top measure-ir-feeds
@@ -109,36 +110,66 @@ measure-ir-top: measure-ir-bank
 	$(call run_ir,$(top_env),$(MEASURE_TOP_ODB),$(MEASURE_DIR)/amu_top,amu_bank $$(awk '/^power_mw/ {print $$2}' $(MEASURE_DIR)/amu_bank/ir_drop.tsv))
 	$(call judge_ir,amu_top,$(MEASURE_DIR)/amu_top,--inner amu_bank $(MEASURE_DIR)/amu_bank/ir_drop.tsv signoff/amu_bank.limits.toml)
 
-# The partition's own analysis feeds its M6 pins along their whole length. Here each copy is fed only
-# where the top's via stacks land on those pins, which adds the pins' own resistance between the
-# stacks. Each copy is held to the bank's share, and with the top's worst drop to the sum of both.
-# The stacked vias themselves are in neither analysis.
+# The partition's own analysis feeds its M6 pins along their whole length. Here each copy is fed
+# only where the top's via stacks land on those pins, once at the landings and once at the top of
+# each stack, whose cut arrays are read from the top's layout. Through the stacks, each copy is held
+# to the bank's share, and with the top's worst drop to the sum of both.
 FEED_LAYER := M6
 FEED_INSTANCES := u_bank0 u_bank1 u_bank2 u_bank3
+FEED_DIR := $(MEASURE_DIR)/feeds
+
+# $(call feed_stacks,ODB,DIR) lists the stacks onto each partition's pins in DIR
+feed_stacks = $(top_env) MEASURE_ODB=$(1) FEED_TSV=$(2)/feeds.tsv STACK_TSV=$(2)/stacks.tsv VIA_TSV=$(2)/vias.tsv \
+  FEED_LAYER=$(FEED_LAYER) $(PNR) -exit -no_splash -threads $(MEASURE_THREADS) $(MEASURE_SCRIPTS)/feeds.tcl > $(2)/feeds.log 2>&1 \
+  || { tail -20 $(2)/feeds.log; exit 1; }
+# $(call feed_copy,DIR,INSTANCE,STACKS) writes the partition as that instance, fed through its stacks or not
+feed_copy = SOURCE_ODB=$(BANK_DIR)/final.odb CASE_ODB=$(1)/$(2)$(if $(filter 1,$(3)),,_landings).odb FEED_TSV=$(1)/feeds.tsv \
+  VIA_TSV=$(1)/vias.tsv FEED_LAYER=$(FEED_LAYER) FEED_INSTANCE=$(2) FEED_STACKS=$(3) $(PNR) -exit -no_splash \
+  -threads $(MEASURE_THREADS) $(MEASURE_SCRIPTS)/fed_partition.tcl > $(1)/$(2)$(if $(filter 1,$(3)),,_landings).log 2>&1 \
+  || { tail -20 $(1)/$(2)$(if $(filter 1,$(3)),,_landings).log; exit 1; }
+judge_fed = $(PYTHON) $(MEASURE_SCRIPTS)/ir_drop.py --level "amu_bank as $(2), fed through the top's stacks" \
+  --figures $(1)/$(2)/ir_drop.tsv --limits signoff/amu_bank.limits.toml --landings $(1)/$(2)_landings/ir_drop.tsv
 
 measure-ir-feeds: measure-ir-top
 	$(call measure_need,$(MEASURE_TOP_ODB) $(BANK_DIR)/final.odb)
-	@mkdir -p $(MEASURE_DIR)/feeds
-	$(top_env) MEASURE_ODB=$(MEASURE_TOP_ODB) FEED_TSV=$(MEASURE_DIR)/feeds/feeds.tsv FEED_LAYER=$(FEED_LAYER) \
-	  $(PNR) -exit -no_splash -threads $(MEASURE_THREADS) $(MEASURE_SCRIPTS)/feeds.tcl > $(MEASURE_DIR)/feeds/feeds.log 2>&1 \
-	  || { tail -20 $(MEASURE_DIR)/feeds/feeds.log; exit 1; }
+	@mkdir -p $(FEED_DIR)
+	@$(call feed_stacks,$(MEASURE_TOP_ODB),$(FEED_DIR))
+	@grep stacks $(FEED_DIR)/feeds.log
 	@for inst in $(FEED_INSTANCES); do \
-	  SOURCE_ODB=$(BANK_DIR)/final.odb CASE_ODB=$(MEASURE_DIR)/feeds/$$inst.odb FEED_TSV=$(MEASURE_DIR)/feeds/feeds.tsv \
-	    FEED_LAYER=$(FEED_LAYER) FEED_INSTANCE=$$inst $(PNR) -exit -no_splash -threads $(MEASURE_THREADS) \
-	    $(MEASURE_SCRIPTS)/fed_partition.tcl > $(MEASURE_DIR)/feeds/$$inst.log 2>&1 \
-	    || { tail -20 $(MEASURE_DIR)/feeds/$$inst.log; exit 1; }; \
+	  $(call feed_copy,$(FEED_DIR),$${inst},0); \
+	  $(call feed_copy,$(FEED_DIR),$${inst},1); \
 	done
 	@failed=0; for inst in $(FEED_INSTANCES); do \
 	  $(MAKE) --no-print-directory measure-ir-fed FEED_INSTANCE=$$inst || failed=1; \
-	done; exit $$failed
+	done; \
+	$(MAKE) --no-print-directory measure-ir-thin-stacks || failed=1; \
+	exit $$failed
 
 measure-ir-fed:
-	$(call run_ir,$(bank_env),$(MEASURE_DIR)/feeds/$(FEED_INSTANCE).odb,$(MEASURE_DIR)/feeds/$(FEED_INSTANCE),$(MACRO_POWER_MW))
-	$(PYTHON) $(MEASURE_SCRIPTS)/ir_drop.py --level "amu_bank as $(FEED_INSTANCE), fed at the top's vias" \
-	  --figures $(MEASURE_DIR)/feeds/$(FEED_INSTANCE)/ir_drop.tsv --limits signoff/amu_bank.limits.toml
+	$(call run_ir,$(bank_env),$(FEED_DIR)/$(FEED_INSTANCE)_landings.odb,$(FEED_DIR)/$(FEED_INSTANCE)_landings,$(MACRO_POWER_MW))
+	$(call run_ir,$(bank_env),$(FEED_DIR)/$(FEED_INSTANCE).odb,$(FEED_DIR)/$(FEED_INSTANCE),$(MACRO_POWER_MW))
+	@failed=0; $(call judge_fed,$(FEED_DIR),$(FEED_INSTANCE)) || failed=1; \
 	$(PYTHON) $(MEASURE_SCRIPTS)/ir_drop.py --level amu_top --figures $(MEASURE_DIR)/amu_top/ir_drop.tsv \
-	  --limits signoff/amu_top.limits.toml --inner "$(FEED_INSTANCE) fed at the vias" \
-	  $(MEASURE_DIR)/feeds/$(FEED_INSTANCE)/ir_drop.tsv signoff/amu_bank.limits.toml
+	  --limits signoff/amu_top.limits.toml --inner "$(FEED_INSTANCE) fed through the stacks" \
+	  $(FEED_DIR)/$(FEED_INSTANCE)/ir_drop.tsv signoff/amu_bank.limits.toml || failed=1; \
+	exit $$failed
+
+# Every VSS stack onto u_bank2 keeps one cut of each array, which the copy must fail on.
+THIN_INSTANCE := u_bank2
+THIN_DIR := $(MEASURE_CASE_OUT)/top_thin_stacks
+
+measure-ir-thin-stacks:
+	@echo "$(MEASURE_CASE_DIR)/top_thin_stacks.tcl"; mkdir -p $(THIN_DIR)
+	@$(top_env) SOURCE_ODB=$(MEASURE_TOP_ODB) CASE_ODB=$(THIN_DIR)/top.odb FEED_LAYER=$(FEED_LAYER) THIN_INSTANCE=$(THIN_INSTANCE) \
+	  THIN_NET=VSS $(PNR) -exit -no_splash -threads $(MEASURE_THREADS) $(MEASURE_CASE_DIR)/top_thin_stacks.tcl \
+	  > $(THIN_DIR)/build.log 2>&1 || { tail -20 $(THIN_DIR)/build.log; exit 1; }
+	@$(call feed_stacks,$(THIN_DIR)/top.odb,$(THIN_DIR))
+	@grep "$(THIN_INSTANCE) .*stacks" $(THIN_DIR)/feeds.log
+	@$(call feed_copy,$(THIN_DIR),$(THIN_INSTANCE),0)
+	@$(call feed_copy,$(THIN_DIR),$(THIN_INSTANCE),1)
+	$(call run_ir,$(bank_env),$(THIN_DIR)/$(THIN_INSTANCE)_landings.odb,$(THIN_DIR)/$(THIN_INSTANCE)_landings,$(MACRO_POWER_MW))
+	$(call run_ir,$(bank_env),$(THIN_DIR)/$(THIN_INSTANCE).odb,$(THIN_DIR)/$(THIN_INSTANCE),$(MACRO_POWER_MW))
+	$(call measure_reject,$(call judge_fed,$(THIN_DIR),$(THIN_INSTANCE)),top_thin_stacks,IR drop on VSS)
 
 # where the hold repair's buffers end, and the scan hops by leaf net of the clock tree (not judged)
 measure-hold:

@@ -30,8 +30,9 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--inner", nargs=3, metavar=("LEVEL", "FIGURES", "LIMITS"),
                         help="a partition below this level, whose drop adds to it")
+    parser.add_argument("--landings", help="the same partition fed where the top's via stacks land, without them")
     args = parser.parse_args()
-    inputs = [args.figures, args.limits] + (args.inner[1:] if args.inner else [])
+    inputs = [args.figures, args.limits] + (args.inner[1:] if args.inner else []) + ([args.landings] if args.landings else [])
     require(inputs)
 
     measured = read_figures(args.figures)
@@ -41,8 +42,17 @@ def main():
     if not level_drops:
         figures.judge("IR drop", "no supply net measured", f"{limit:g}% of the supply", False)
     for net, percent in sorted(level_drops.items()):
-        figures.judge(f"IR drop on {net}", f"{percent:.3f}% of {measured['supply_v']:g} V at {measured['power_mw']:.1f} mW",
-                      f"{limit:g}%", percent <= limit)
+        figures.judge(f"IR drop on {net}", f"{percent:.3f}% of {measured['supply_v']:g} V at {measured['power_mw']:.1f} mW, "
+                      f"margin {limit - percent:.3f}%", f"{limit:g}%", percent <= limit)
+
+    if args.landings:
+        landing_drops = drops(read_figures(args.landings))
+        for net, percent in sorted(level_drops.items()):
+            if net not in landing_drops:
+                figures.judge(f"IR drop on {net} at the landings", "not measured", "a figure", False)
+                continue
+            print(f"{args.level} IR drop on {net} at the landings alone: {landing_drops[net]:.3f}%, "
+                  f"so the stacks add {percent - landing_drops[net]:.3f}% (not judged)")
 
     for name, value in sorted(measured.items()):
         if name.startswith("macro_drop_mv_"):
@@ -57,7 +67,8 @@ def main():
         total_limit = limit + read_limit(inner_limits)
         for net, percent in sorted(level_drops.items()):
             total = percent + inner_drops.get(net, float("inf"))
-            figures.judge(f"IR drop on {net} with {inner_level}", f"{total:.3f}%", f"{total_limit:g}%", total <= total_limit)
+            figures.judge(f"IR drop on {net} with {inner_level}", f"{total:.3f}%, margin {total_limit - total:.3f}%",
+                          f"{total_limit:g}%", total <= total_limit)
     return figures.finish()
 
 
