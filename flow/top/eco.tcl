@@ -22,14 +22,18 @@ foreach net [$block getNets] {
   dict set routed [$net getName] [net_pins $net]
 }
 
-# hold on the routed wires
+# setup and hold on the routed wires
 # The routed clock wires move arrivals by some picoseconds, which leaves the ingress inputs short
-# of hold at the fast corner; only hold is repaired, so setup paths keep their wires.
+# of hold at the fast corner. Setup is repaired first, by sizing on the extracted wires, so that
+# the hold buffers then see the final drive strengths.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 file mkdir $::env(RESULTS_DIR)/reports
+report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(RESULTS_DIR)/reports/7_eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(RESULTS_DIR)/reports/7_eco_hold_before.rpt
 set before [hold_summary]
+set setup_before [format %.1f [worst_slack -max]]
 global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement
@@ -56,4 +60,4 @@ write_db $::env(RESULTS_DIR)/7_eco.odb
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_stage 7_eco
 write_metrics $::env(RESULTS_DIR)/7_eco.metrics [dict merge [stage_metrics] [dict create rerouted_nets $rerouted \
-  hold_before_ps [dict get $before hold_wns_ps] drc [drc_count $::env(RESULTS_DIR)/reports/7_eco_drc.rpt]]]
+  hold_before_ps [dict get $before hold_wns_ps] setup_before_ps $setup_before drc [drc_count $::env(RESULTS_DIR)/reports/7_eco_drc.rpt]]]
