@@ -10,6 +10,7 @@ include tools/netsim.mk
 include flow/flow.mk
 include flow/timing.mk
 include flow/measure.mk
+include flow/handoff.mk
 include model/model.mk
 
 .PHONY: help test ci signoff
@@ -18,6 +19,7 @@ help:
 	@echo "make test       the checks that CI runs"
 	@echo "make model      model-check the ordering protocol (outside CI)"
 	@echo "make signoff    rebuild every level and run the sign-off (outside CI)"
+	@echo "make handoff    build the hand-off folder $(HANDOFF)"
 
 # sign-off: the command judges, the project only calls it
 SIGNOFF ?= signoff
@@ -26,7 +28,7 @@ CI_OUT := $(BUILD)/signoff
 
 .PHONY: test ci-function ci-layout ci-early
 
-# every level from its RTL to GDS, the sign-off of each, then the project's own checks
+# every level from its RTL to GDS, the sign-off of each, then the project's own checks and the hand-off folder
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := check-floorplan check-floorplan-top netsim timing-flat timing-clock timing-cases measure-bank measure-top
 
@@ -43,6 +45,11 @@ signoff: bank-handoff top-handoff
 	    echo "$$check: FAIL, see $(SIGNOFF_OUT)/$$check.log"; status=1; \
 	  fi; \
 	done; \
+	if $(MAKE) --no-print-directory handoff HANDOFF_RUN="make signoff" > $(SIGNOFF_OUT)/handoff.log 2>&1; then \
+	  echo "handoff: $(HANDOFF)"; \
+	else \
+	  echo "handoff: FAIL, see $(SIGNOFF_OUT)/handoff.log"; status=1; \
+	fi; \
 	exit $$status
 
 test: ci-function ci-layout ci-early check-floorplan

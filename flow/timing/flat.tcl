@@ -53,8 +53,7 @@ set captures {}
 foreach pin [all_registers -data_pins] {
   dict lappend captures [lindex [split [get_full_name $pin] /] 0] $pin
 }
-set crossings {}
-append summary "\n[format "%-8s %-7s %-6s %10s  %s" block paths check slack_ps "worst path"]\n"
+set groups {}
 foreach block $blocks {
   set inputs {}
   foreach pin [get_pins $block/* -filter "direction == input"] {
@@ -62,10 +61,19 @@ foreach block $blocks {
       lappend inputs $pin
     }
   }
-  dict set crossings $block into [list -through $inputs]
-  dict set crossings $block out [list -through [get_pins $block/* -filter "direction == output"]]
-  set inside [list -from [dict get $launches $block] -to [dict get $captures $block]]
-  foreach {paths selection} [list {*}[dict get $crossings $block] inside $inside] {
+  dict set groups $block into [list -through $inputs]
+  dict set groups $block out [list -through [get_pins $block/* -filter "direction == output"]]
+  dict set groups $block inside [list -from [dict get $launches $block] -to [dict get $captures $block]]
+}
+
+# paths within the spine
+set spine_launches [concat {*}[dict values [dict remove $launches {*}$blocks]]]
+set spine_captures [concat {*}[dict values [dict remove $captures {*}$blocks]]]
+dict set groups spine inside [list -from $spine_launches -to $spine_captures]
+
+append summary "\n[format "%-8s %-7s %-6s %10s  %s" block paths check slack_ps "worst path"]\n"
+dict for {block directions} $groups {
+  dict for {paths selection} $directions {
     foreach {check side} {setup max hold min} {
       lassign [worst_path $side {*}$selection] slack start end
       dict set metrics ${block}_${paths}_${check}_ps [slack_text $slack]
@@ -105,10 +113,14 @@ puts $file $summary
 close $file
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $out.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $out.rpt
-dict for {block directions} $crossings {
+dict for {block directions} $groups {
   dict for {paths selection} $directions {
-    report_checks -path_delay max {*}$selection -format full_clock_expanded -digits 1 >> $out.rpt
-    report_checks -path_delay min {*}$selection -format full_clock_expanded -digits 1 >> $out.rpt
+    foreach {check side} {setup max hold min} {
+      set file [open $out.rpt a]
+      puts $file "\n$block $paths, $check"
+      close $file
+      report_checks -path_delay $side {*}$selection -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $out.rpt
+    }
   }
 }
 report_clock_latency -digits 1 >> $out.rpt
