@@ -52,7 +52,7 @@ signoff: bank-handoff top-handoff
 	fi; \
 	exit $$status
 
-test: ci-function ci-layout ci-early check-floorplan
+test: ci-function ci-layout ci-early check-floorplan bench
 
 # Coverage runs from RTL freeze on. The two levels run side by side, each with its own jobs.
 CI_FUNCTION := lock,design,bench,mutants,coverage

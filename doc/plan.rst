@@ -790,6 +790,71 @@ payload fields of the band, queue and response registers, are gated by their
 load enable. The test enable (``SE``) of every gate is driven by ``scan_en``, so
 every gated clock runs during shift.
 
+With ``scan_en`` low, a gate passes the rising edge of ``clk`` that ends a cycle
+only if its enable is true in that cycle, and its registers hold at every other
+edge. The enables are given in the table, with *k* for a lane or bank, *e* for
+an entry and *i* for the issue cycle in the bank. A gate whose registers are
+clocked in a cycle when its enable is false is a fault, even where nothing reads
+the extra value.
+
+.. list-table:: Clock-gate enables
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Gate instances
+     - Registers
+     - Enable
+   * - ``u_ingress.g_beat[k].u_gate``
+     - Word of beat-register lane *k*
+     - A beat is taken (``req_valid`` and ``req_ready``) with
+       ``req_lane_valid[k]`` set.
+   * - ``u_hold.g_entry[e].u_gate``
+     - Hold entry *e*
+     - A request in beat-register lane *k* is held, and entry *e* is free with
+       exactly *k* free entries below it.
+   * - ``g_bank[k].u_lane.g_entry[e].u_gate``, *e* = 0 and 1
+     - Slot *e* of the lane *k* queue
+     - Slot *e* is free or is the head that drains in this cycle, and either the
+       hold buffer has an entry for bank *k* or the beat-register request of
+       lane *k* is queued rather than passing an empty queue. A free slot so
+       clocked but not written takes a value that is overwritten before it is
+       read.
+   * - ``g_bank[k].u_response.g_entry[e].u_gate``, *e* = 0 to 9
+     - Entry *e* of the bank *k* response queue
+     - The spine band register of bank *k* holds a response without
+       ``brsp_inv``, and the queue's write pointer is *e*.
+   * - ``u_side.g_entry[e].u_gate``
+     - Side-buffer entry *e*
+     - A response with ``brsp_inv`` in a spine band register is allocated
+       entry *e*.
+   * - ``u_egress.g_lane[k].u_gate``
+     - Egress lane *k* (``rsp_source``, ``rsp_tag``, ``rsp_data`` and
+       ``rsp_status`` of the lane)
+     - The spine is in reset, or the egress register advances (``rsp_valid``
+       low or ``rsp_ready`` high) and ``rsp_lane_valid[k]`` is set before or
+       after the edge.
+   * - Bank ``u_response.u_response_gate``
+     - ``brsp_`` fields other than ``brsp_valid``
+     - A response is formed, so ``brsp_valid`` is high after the edge.
+   * - Bank ``u_execute.g_one_pass.u_result_gate`` (``ALU_LANES`` = 8)
+     - ALU result register
+     - A FILL, WRITE or atomic is in cycle *i* + 2.
+   * - Bank ``u_execute.g_two_pass.u_hold_gate`` and ``u_lower_result_gate``
+       (``ALU_LANES`` = 4)
+     - Upper-half operands for the second pass, lower half of the ALU result
+       register
+     - A FILL, WRITE or atomic is in cycle *i* + 2.
+   * - Bank ``u_execute.g_two_pass.u_upper_result_gate`` (``ALU_LANES`` = 4)
+     - Upper half of the ALU result register
+     - A FILL, WRITE or atomic is in cycle *i* + 3.
+   * - Bank ``u_execute.g_two_pass.u_answer_gate`` (``ALU_LANES`` = 4)
+     - Lower half of the response, held for the upper half
+     - A request other than FILL is in cycle *i* + 2.
+
+It follows that, outside reset, no gated clock rises while the block holds no
+request: from the cycle in which every request taken at the port has been
+answered and every FILL has been written back, until the next beat is taken.
+
 Every bank port is registered on both sides, so no combinational path crosses a
 partition edge. The budget of each bank port is derived from the top floorplan.
 The spine register at the other end of a port sits in the band next to it, and

@@ -66,3 +66,88 @@ every earlier run's proof had run out of time, among them the CI trial at
 whether the proof ends depends on the run's time, and 27 of 30 stays the
 figure of the whole sign-off runs. Mutants 12 and 14, the open clock gates,
 still survive.
+
+Clock gates held open
+=====================
+
+Mutants 12 and 14 of the top's draw keep a clock gate open::
+
+    survivor 12 (all): rtl/common/amu_clock_gate.sv:8: u_ingress.g_beat[1].u_gate.enable stuck at 1 at pin ENA of u_ingress.g_beat[1].u_gate.u_icg
+    survivor 14 (all): rtl/spine/amu_spine_lane.sv:105: g_bank[2].u_lane.hold_pending stuck at 1 in 'hold_pending || beat_queued', in the logic of g_bank[2].u_lane.slot_clock
+
+The first reloads the beat-register word of lane 1 at every edge, and the second
+clocks the free slots of lane 2's request queue at every edge. Every reader of
+those words also takes the lane's valid bit, so no output changes, and the
+check's proof of either mutant ended without an answer. Only clock power
+differs.
+
+The Clocking section of *Neversink-AMU specification* now gives the enable of
+every clock gate at both levels, and the rule that follows from them: outside
+reset, no gated clock rises while the block holds no request. A clock-gate
+check (``tb/amu_gate_check.sv``) binds a monitor to every ``ICGx1_ASAP7_75t_R``
+cell and judges every edge after reset. The beat-register gates are compared
+with the request handshake, the egress gates with the response handshake, and
+the hold-entry gates with the lanes of the beat taken one edge before. On idle
+edges, 24 or more after the last unanswered request, taken beat or estimated
+FILL write-back, every gate must stay closed. Each run has 16 such edges at its
+end (41 in ``test=scopes``).
+
+A trial run with the check in the sign-off bench caught both mutants, each in
+``test=latency``, and the top reached 29 of 30. The same bench failed the design
+check, because the sign-off bench must not reach inside the design::
+
+    FAIL  design       13 of 14 items passed, 5 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/amu_tb.sv:135 bind ICGx1_ASAP7_75t_R
+
+The check was therefore moved to a file of its own, which ``make bench``, ``make
+bench-sim`` and ``make bench-lanes4`` compile and the sign-off bench does not.
+All twelve runs pass in each of the three. On copies of the RTL with either
+gate held open, as the two mutants hold it, all twelve runs fail in each, with
+lines such as::
+
+    ERROR cycle 543: beat register gate of lane 1 opened at an edge that took no request on the lane
+    ERROR cycle 6324: clock gate amu_tb.dut.g_bank[2].u_lane.g_entry[0].u_gate.u_icg opened while the block held no request
+
+The sign-off bench still observes the ports alone, so mutants 12 and 14 survive
+its mutants check. The bars are met without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top, all
+     - Top, control
+     - Bank, all
+     - Bank, control
+     - Mutants 12 and 14
+     - Design check
+   * - before
+     - 28 of 30
+     - 20 of 20
+     - 30 of 30
+     - 20 of 20
+     - survive
+     - pass
+   * - trial, check in the sign-off bench
+     - 29 of 30
+     - 20 of 20
+     - 30 of 30
+     - 20 of 20
+     - caught
+     - fail
+   * - after, check in the project's own builds
+     - 28 of 30
+     - 20 of 20
+     - 30 of 30
+     - 20 of 20
+     - survive
+     - pass
+
+In the runs before and after, the proof settled mutant 28 (hold entry 7 written
+from lane 1) as equivalent, and in the trial it ran out of time, so the trial's
+29 of 30 counts mutant 28 as a survivor. The gate-level and coverage checks were
+not repeated, since neither compiles the clock-gate check and the sign-off
+bench only gained a counter that stays unused there. The check covers the
+enables in full only for the beat-register and egress gates. The other gates are
+judged on idle edges alone, and the hold-entry gates also against the beat
+before them.
