@@ -2,7 +2,9 @@
 
 VERILATOR ?= verilator
 BENCH_TOP := amu_tb
-BENCH_FILES := tb/amu_ref_model.sv tb/amu_scoreboard.sv tb/amu_l1_model.sv tb/amu_agent.sv tb/amu_runs.sv tb/amu_tb.sv
+# the clock-gate check looks inside the design, so the sign-off bench leaves it out
+BENCH_FILES := tb/amu_ref_model.sv tb/amu_scoreboard.sv tb/amu_l1_model.sv tb/amu_agent.sv tb/amu_runs.sv tb/amu_tb.sv \
+  tb/amu_gate_check.sv
 BENCH_MODELS := $(sort $(wildcard rtl/models/*.sv))
 # one entry a run: the run name, then any further plusargs joined with +
 BENCH_RUNS ?= workload latency reads writes atomics scopes backpressure config reset contention random \
