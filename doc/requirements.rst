@@ -1,0 +1,474 @@
+==================
+Requirements trace
+==================
+
+Neversink-AMU is verified at three places: the testbench, which runs the
+twelve runs of ``amu_tb`` on the RTL and on the netlists, the sign-off command,
+configured for ``amu_bank`` and ``amu_top``, and the project's own checks, which
+``make signoff`` runs after it. The tables below take the requirements item by
+item and name the test, check or run that covers each, and the commit at which
+it last ran. Items that no run covers are collected under Gaps.
+
+.. list-table:: Runs cited
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Run
+     - What ran
+   * - S
+     - ``make signoff`` from a clean clone of 14ac41b: both levels rebuilt to
+       GDS (the layout of 8625555), the sign-off of each, then the project's
+       own checks. ``amu_bank`` SIGNOFF PASS, ``amu_top`` SIGNOFF OPEN (size,
+       ir), every own check passed (run record *Top: sign-off*, section
+       "Whole make signoff from a clean clone")
+   * - F
+     - ``make measure-ir-feeds`` after S, on the same layout (same record)
+   * - B
+     - ``make bench`` (Verilator) and ``make bench-lanes4`` (the simulator,
+       every bank at four ALU lanes) at 7b2267e: 12 of 12 runs pass in each
+   * - CI
+     - ``make test`` on a clean clone of 96d90fa, 9 minutes
+   * - Y
+     - Synthesis of the bank at c87e1a0 and of the spine at 08084fe (run
+       record *First synthesis*)
+   * - M
+     - ``make model``, outside CI (*Protocol models*, Results)
+   * - Q
+     - A query of the routed DEF and the bank's abstract from S at 7b2267e,
+       made for this document and not a make target
+
+Testbench runs are named by their plusarg. Status is one of: met, met as an
+estimate (the figure rests on the SRAM models), partial, open (a check fails
+and is listed as pending), not covered, or not applicable, with the limit of
+the cover where it has one.
+
+
+Function
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 14 18
+
+   * - Requirement
+     - Where covered
+     - Run
+     - Status
+   * - 1: one valid/ready request port, each request with a 256-bit payload,
+       32 byte enables, opcode, scope, source and tag
+     - Every run of the testbench; *Neversink-AMU ports and registers*, Top-level
+       ports
+     - S (bench, gatesim), B
+     - met
+   * - 1: reads, fills, byte-enabled writes and 32-bit and 64-bit atomics share
+       one bank pipeline, byte-enabled writes as read-modify-write
+     - ``+test=writes``, ``+test=atomics``, ``+test=latency`` (a read after a
+       fill), the bank model
+     - S, B, M
+     - met
+   * - 1: in-band configuration packets on the same port
+     - ``+test=config``
+     - S, B
+     - met
+   * - 2: eight 256x64 single-port data macros (16 KB) and seven 32x46
+       two-port buffer macros (32 entries) per bank
+     - ``make check-floorplan``: 15 macros in place and orientation
+     - S
+     - met
+   * - 2: an eight-lane 32-bit atomic ALU
+     - ``ALU_LANES`` = 8 in the built design, ``+test=atomics``
+     - S, B
+     - met
+   * - 2: a hazard queue for requests to a sector in flight
+     - ``+test=atomics``, ``+test=workload``, ``+test=random`` with seeds 1 and
+       2, the bank model
+     - S, B, M
+     - met
+   * - 2: a same-sector atomic may issue the next cycle with the forwarded
+       result
+     - ``+test=atomics`` (a forwarded chain at one per cycle), the bank model
+     - S, B, M
+     - met
+   * - 3: the spine routes requests, merges responses and counts each of 64
+       sources' unacknowledged writes
+     - ``+test=scopes``, ``+test=contention`` (a count above 128), the spine
+       model
+     - S, B, M
+     - met
+   * - 3: a device-scope release waits for its source's count to drain
+     - ``+test=scopes``, the spine model
+     - S, B, M
+     - met
+   * - 3: an acquire sends one invalidation to the L1 it names, its own or the
+       owner's for remote scope, never a broadcast
+     - ``+test=scopes``, ``+test=backpressure``, the spine model
+     - S, B, M
+     - met
+
+
+Rates, size and clocking
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 14 18
+
+   * - Requirement
+     - Where covered
+     - Run
+     - Status
+   * - 4: one 32-byte atomic per bank every two cycles, two atomics per cycle
+       sustained over four banks
+     - ``+test=workload``, ``FIGURE atomics_per_kcycle``: 2,000 over 2,000
+       cycles of steady state, at eight and at four ALU lanes; the sign-off's
+       goals check (at least 2,000)
+     - S (2,000), B (2,000 and 2,000)
+     - met
+   * - 4: one read per bank per cycle
+     - ``+test=reads``
+     - S, B
+     - met
+   * - 4: about 22,000 cells per bank and 15,000 for the spine, corrected at
+       the first synthesis
+     - Synthesis: 13,906 per bank, 67,481 for the spine. The plan is now
+       15,000 and 70,000 (7b2267e). The sign-off size check of S judged the
+       top against the first plan: 67,338 cells against 45,000
+     - Y, S
+     - open (``amu_top:size``), not run against the corrected plan
+   * - 4: ``ALU_LANES`` planned 8, accepted 4 to 8
+     - ``ALU_LANES`` = 8 is built. ``make bench-lanes4`` runs all twelve runs at
+       four lanes, with latency figure 13. Four lanes are not laid out
+     - B
+     - met
+   * - 5: one clock, 960 MHz, no asynchronous clocks
+     - Functional SDC; the sign-off's crossings check (0 crossings)
+     - S
+     - met
+   * - 5: functional and scan shift modes, shift at 100 MHz
+     - SDC of both modes at both levels; the sign-off's slack check in every
+       mode
+     - S
+     - met
+   * - 5: full scan
+     - ``make netsim`` (shift through every chain of both levels),
+       ``make check-floorplan`` and ``check-floorplan-top`` (chains)
+     - S
+     - met
+   * - 5: clock gating
+     - Clock gates behind a wrapper with their test enable on ``scan_en``; the
+       mutants check. Mutants 12 and 14, which hold two gates open, survive
+     - S
+     - partial
+
+
+Floorplan and targets
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 14 18
+
+   * - Requirement
+     - Where covered
+     - Run
+     - Status
+   * - 6: a rectangle less its north-east corner, about a third of the width
+       by a third of the height
+     - The top's floorplan stage (notch 128.088 x 129.860 um of 384.642 x
+       389.340 um). No check judges the notch's share; the die-area goal added
+       at 7b2267e has not run
+     - S, Q
+     - partial
+   * - 6: requests on the west edge, responses on the south edge,
+       invalidations on the notch's inner edges
+     - ``make check-floorplan-top``, pin sides: 2,435 pins on their edges and
+       layers
+     - S
+     - met
+   * - 6: four banks, two mirrored pairs of one partition about the spine
+     - ``make check-floorplan-top``, macro orientation (R0, MX, MY, R180); the
+       top's LVS traced to the banks' pins
+     - S
+     - met
+   * - 7: setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
+     - The sign-off's slack check, every mode: bank +38.6 ps and +7.4 ps, top
+       +15.8 ps and +5.0 ps
+     - S
+     - met as an estimate at the macro pins
+   * - 7: clock uncertainty 30 ps for setup and 8 ps for hold
+     - SDC of both levels; the sign-off's sdc check
+     - S
+     - met
+   * - 7: input delay 420 ps on requests, output delay 520 ps on responses and
+       470 ps on invalidations
+     - ``constraints/amu_top.func.sdc`` and the top's limits; the sign-off's sdc
+       and slack checks
+     - S
+     - met
+   * - 7: partition utilization 54%, which fixes the outline at RTL freeze
+     - ``make measure-utilization`` (56.35% routed, 54% +/- 3 points),
+       ``make check-floorplan`` (54.78% placed, outline sized at 54.0%)
+     - S
+     - met
+   * - 7: plain channels between partitions at most 12 um
+     - ``make measure-channels`` and ``check-floorplan-top``: seven channels,
+       widest 1.10 um
+     - S
+     - met
+   * - 7: partitions on M1 to M6, the top to M7 and over partitions on M7 only,
+       M8 and M9 for power
+     - The sign-off's routing check at both levels; ``make measure-layers-bank``
+       and ``measure-layers-top`` (0 um off M7 over the banks, supply pins on M9
+       only)
+     - S
+     - met
+   * - 7: SLVT at most 25% of the cells at each level
+     - ``make measure-slvt-bank`` and ``measure-slvt-top``: 0 of 18,268 and 0 of
+       113,189
+     - S
+     - met
+   * - 7: static IR drop within 3% per rail, at 4 mW per data macro and 1.5 mW
+       per buffer macro
+     - ``make measure-ir-bank`` and ``measure-ir-top``: 1.949% and 1.788%
+       together. ``make measure-ir-feeds``: each copy fed at the top's via
+       stacks 1.17% to 1.50%, at most 2.484% with the top. The sign-off's ir
+       check at the top reads 8.05% at a single node (listed as a fault of its
+       model). The via stacks are in no analysis
+     - S, F
+     - open (``amu_top:ir``), estimate
+   * - 7: at most 13 cycles from request accepted to response valid,
+       uncontended, at the farthest bank
+     - ``+test=latency``, ``FIGURE latency_cycles``: 12 at eight ALU lanes and
+       13 at four; the sign-off's goals check (at most 13)
+     - S (12), B (12 and 13)
+     - met
+   * - 8: a budget for every partition port from the top floorplan
+     - *Bank port budgets*, ``constraints/amu_bank.func.sdc`` and
+       ``amu_bank.shift.sdc``, the bank's port entries for the sign-off. Every
+       port is budgeted (``breq_*``, ``brsp_credit``, ``rst_n``, ``brsp_*``,
+       ``breq_credit``, ``scan_*``; ``clk`` is the clock), and the sign-off's
+       constrained check finds no unconstrained port. The budgets come from the
+       first-estimate floorplan (band B 48 um) and were kept when band B grew
+       to 64 um
+     - S
+     - partial
+   * - 8: the partition closes against those budgets alone
+     - The bank's whole sign-off with its own SDC
+     - S (SIGNOFF PASS)
+     - met
+   * - 8: flat timing with parasitics across both levels closes at both corners
+     - ``make timing-flat``: SS +3.8 ps setup and +30.2 ps hold, FF +221.5 ps
+       and +6.1 ps; across the bank edges at SS at least +63.5 ps
+     - S
+     - met
+   * - 8: every partition port faces the spine in all four instances
+     - ``make check-floorplan``: all 611 bank pins on the bank's south edge.
+       ``make check-floorplan-top``: the four orientations. No check measures
+       the facing edge at the top. The query found the 611 pins of ``u_bank0``
+       and ``u_bank1`` on their edges facing band A, and those of ``u_bank2``
+       and ``u_bank3`` facing band B
+     - S, Q
+     - met, checked through the orientations only
+
+
+Risks and exit criteria
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 14 18
+
+   * - Requirement
+     - Where covered
+     - Run
+     - Status
+   * - The far bank's buses bend round the router stop within the latency bound
+     - One trunk register each way for banks 2 and 3; ``+test=latency`` (12
+       cycles at banks 2 and 3); the routed top with 0 router violations
+     - S, B
+     - met
+   * - The forwarding loop is fixed at one cycle
+     - ``+test=atomics`` (forwarded chain at one per cycle); the bank's setup
+       at SS
+     - S, B
+     - met
+   * - Mirroring reverses the pin order in half the instances
+     - The spine's pin assignment follows it; the top's LVS traced to every
+       bank pin; flat timing with the bank's netlist at each instance path
+     - S
+     - met
+   * - The partition signs off once against its budgets
+     - The bank's whole sign-off
+     - S (SIGNOFF PASS)
+     - met
+   * - The assembled top passes flat sign-off
+     - The top's whole sign-off (28 checks pass), ``make timing-flat``
+     - S
+     - open (size, ir)
+   * - The testbench measures the latency bound and two atomics per cycle,
+       sustained
+     - ``+test=latency`` and ``+test=workload``; the sign-off's goals check
+     - S, B
+     - met
+   * - Handed over: the partition's abstract and GDS, budgets, pin files, the
+       top's GDS and flat timing
+     - ``make bank-handoff``, ``make top-handoff``, ``make timing-flat``;
+       *Bank port budgets*; *Neversink-AMU integration*
+     - S
+     - met
+   * - Figures that rest on the SRAM models marked as estimates
+     - *Neversink-AMU specification*, Targets; *Neversink-AMU integration*,
+       Estimates. The README's table of targets does not mark its drop and
+       power figures
+     - 
+     - partial
+
+
+Reset, supply and verification rules
+====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 14 18
+
+   * - Requirement
+     - Where covered
+     - Run
+     - Status
+   * - The specification says what a reset of one clock domain alone does
+     - *Neversink-AMU ports and registers*, Reset. There is one clock domain
+       and one reset, ``rst_n``
+     - 
+     - met
+   * - No port accepts a transfer while the logic behind it is in reset
+     - The testbench checks in every run that ``req_ready``, ``rsp_valid`` and
+       ``inv_valid`` stay low in reset and that ``req_ready`` rises only after
+       the stretch; ``make netsim`` on the routed netlist (``req_ready`` at
+       H + 20)
+     - S, B
+     - met
+   * - Each reset alone, in mid-traffic
+     - ``+test=reset``: a one-cycle ``rst_n`` pulse 250 cycles into traffic on
+       all four lanes, with ``inv_ready`` high half the time, and a six-cycle
+       reset with the hold and side buffers in use. ``+test=random`` may reset
+       for one to four cycles at a random time (four cycles with its default
+       seed). The banks' resets come only from the spine's pipeline, and no run
+       resets a bank alone
+     - S (bench and gatesim), B
+     - met for ``rst_n``; a bank's reset alone not covered
+   * - An access in the first cycle after each reset ends
+     - ``+test=reset`` takes a waiting beat at the first edge at which
+       ``req_ready`` is high (H + 21), after both resets. A bank gets its first
+       request several cycles after its own reset ends, and no run sends one
+       in its first cycle
+     - S, B
+     - met at the top's port; at a bank's port not covered
+   * - A port on a divided clock gets that clock or its phase
+     - No divided clock
+     - 
+     - not applicable
+   * - The IR-drop limit is shared out between the levels
+     - 1.5% in each level's limits; ``make measure-ir-top`` judges the sum
+       against 3%
+     - S
+     - met as an estimate
+   * - The design review table
+     - *Design review*
+     - 
+     - met
+   * - The ordering protocol model-checked before its RTL, in one or two small
+       models
+     - The spine and bank pipeline models, ``make model``
+     - M
+     - met
+   * - The testbench on RTL and netlists, coverage and mutants
+     - The sign-off's bench, gatesim (24 of 24), coverage (bank 100% of
+       lines and 98.9% of branches, top 99.4% and 98.6%) and mutants (bank 30
+       of 30 and 20 of 20, top 27 of 30 and 20 of 20) checks
+     - S
+     - met
+   * - A sustained workload that gives the activity for power
+     - ``+test=workload``; the sign-off's power check (296.7 mW at the top)
+     - S
+     - met as an estimate
+   * - Equivalence and clock-domain crossings
+     - The sign-off's equiv, rtl and crossings checks; ``make ci-layout``
+       (placed bank against the RTL)
+     - S, CI
+     - met
+   * - Setup and hold in every mode at the slow and fast corners, extracted,
+       5% OCV; port budgets and skew at port registers; slew, capacitance and
+       fanout
+     - The sign-off's slack, corners, parasitics, clocks and electrical checks
+     - S
+     - met
+   * - Placement, routing, antennas, power grid
+     - The sign-off's placement, routing and grid checks. The kit has no
+       antenna rules
+     - S
+     - met
+   * - DRC and LVS
+     - The sign-off's drc and lvs checks. The deck reads sampled windows, and
+       the memories are black boxes
+     - S
+     - met, partly sampled
+   * - Own scripts: scan shift through every chain, and no control output
+       unknown after reset in four states
+     - ``make netsim``
+     - S
+     - met
+   * - Own scripts: flat timing across the hierarchy, and each target that the
+       command does not measure
+     - ``make timing-flat``, ``timing-clock``, ``measure-bank``,
+       ``measure-top``, ``check-floorplan``, ``check-floorplan-top``
+     - S
+     - met
+   * - Every timing exception has a written reason
+     - The sign-off's exceptions check
+     - S
+     - met
+   * - An ECO asked for is a script on the frozen database with its own
+       configuration
+     - No ECO has been asked for. The top's hold repair on the routed database
+       is a stage of the flow
+     - 
+     - not applicable
+   * - Each miss stands in the pending list with its figure
+     - Rows ``amu_top:size`` and ``amu_top:ir``
+     - S
+     - met
+   * - CI: lock, design, bench, mutants and coverage; the flow through
+       placement of the main partition with equivalence; the early sign-off of
+       every level; the floorplan check
+     - ``make test``
+     - CI
+     - met
+   * - The hand-off views GDS, LEF, Liberty, netlist, SPEF and SDC from the
+       Makefile
+     - The bank: all of them (``make bank-handoff``). The top: GDS, netlist,
+       SPEF and pin file, but no LEF or Liberty, and no SDC written from the
+       routed top
+     - S
+     - partial
+
+
+Gaps
+====
+
+These items are not covered, or only in part:
+
+- The top's sign-off is open for size and IR drop, and its size check has not
+  run against the corrected plan of 70,000 cells.
+- The drop in the top's via stacks onto the banks' M6 pins is in no analysis.
+- No run resets a bank alone, and no run sends a bank a request in the first
+  cycle after its own reset ends.
+- The bank port budgets were derived from the first-estimate floorplan and not
+  again from the placed top.
+- No check measures that every bank port faces the spine at the top; the
+  orientations stand in for it.
+- No check judges the notch's share of the width and height.
+- Clock-gate mutants 12 and 14 survive, because no test observes those enables.
+- ``amu_top`` has no LEF, no Liberty and no SDC written from its routed
+  database.
+- The README's table of targets does not mark the figures that rest on the SRAM
+  models as estimates.
