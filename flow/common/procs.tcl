@@ -390,7 +390,7 @@ proc stitch_scan_chains {chains in_port out_port band chain_file} {
 # Once the tree is built, each chain visits its flops tile by tile, in tiles of rows along its own
 # path, and within a tile the flops of one leaf net of the tree one after another. A hop between
 # two leaves needs hold buffers for the skew between them, and a hop within one needs none.
-proc order_chains_by_leaf {chains out_port tile placed_file chain_file} {
+proc order_chains_by_leaf {chains tile placed_file chain_file} {
   set block [ord::get_db_block]
   set by_name {}
   foreach inst [scan_flops] {
@@ -433,16 +433,13 @@ proc order_chains_by_leaf {chains out_port tile placed_file chain_file} {
       }
     }
 
-    # the scan output's first load behind the last flop
-    set net [[$block findBTerm [lindex [port_bits $out_port] $chain]] getNet]
-    set tail [lindex [$net getBTerms] 0]
-    while {1} {
-      set driver [$net getFirstOutput]
-      set inst [$driver getInst]
-      if {[$inst findITerm SI] ne "NULL"} break
-      set tail [$inst findITerm A]
-      set net [$tail getNet]
-    }
+    # The first and last flops keep their places, so that the scan ports' paths stay as they are.
+    # Repair may share those paths with functional logic, such as an inverter that drives a
+    # response port and the scan output alike.
+    set first [lindex $stitched 0]
+    set last [lindex $stitched end]
+    set visit [concat [list $first] [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $visit $first] $last] \
+      [list $last]]
 
     set previous [[[lindex $stitched 0] findITerm SI] getNet]
     set position 0
@@ -454,8 +451,6 @@ proc order_chains_by_leaf {chains out_port tile placed_file chain_file} {
       puts $out "$chain\t$position\t[string map {\\ ""} [$inst getName]]\t[expr {$position % 2}]"
       incr position
     }
-    $tail disconnect
-    $tail connect $previous
   }
   close $out
 
