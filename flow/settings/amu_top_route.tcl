@@ -6,5 +6,5 @@ set route_iterations 64
 # edge short of tracks, and detailed routing clears them; the limit stops a run far beyond that.
 set route_overflow_limit 800
 set eco_setup_margin 10
-set eco_hold_margin 3
+set eco_hold_margin 7
 set routed_stage 7_eco
