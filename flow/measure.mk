@@ -171,8 +171,9 @@ measure-ir-thin-stacks:
 	$(call run_ir,$(bank_env),$(THIN_DIR)/$(THIN_INSTANCE).odb,$(THIN_DIR)/$(THIN_INSTANCE),$(MACRO_POWER_MW))
 	$(call measure_reject,$(call judge_fed,$(THIN_DIR),$(THIN_INSTANCE)),top_thin_stacks,IR drop on VSS)
 
-# where the hold repair's buffers end, and the scan hops by leaf net of the clock tree (not judged)
+# where the hold repair's buffers end, the scan hops by leaf net of the clock tree, and the scan wire (not judged)
 measure-hold:
 	$(call measure_need,$(BANK_DIR)/final.v $(TOP_DIR)/final.v)
 	$(PYTHON) $(MEASURE_SCRIPTS)/hold_sinks.py --netlist $(BANK_DIR)/final.v
 	$(PYTHON) $(MEASURE_SCRIPTS)/hold_sinks.py --netlist $(TOP_DIR)/final.v
+	@set -o pipefail; MEASURE_ODB=$(MEASURE_TOP_ODB) $(PNR) -exit -no_splash -threads 1 $(MEASURE_SCRIPTS)/scan_wire.tcl 2>&1 | grep -E '^scan hops|rror'
