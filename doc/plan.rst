@@ -918,7 +918,7 @@ between them. The top passes each bank's chains through to its own pins.
      - 558 (chain 0) and 557
 
 The flops of a chain do not all belong to one leaf net, because most of the
-spine's registers sit behind one of 76 clock gates, each with its own subtree,
+spine's registers sit behind one of 72 clock gates, each with its own subtree,
 and the flops of neighbouring registers behind different gates lie side by
 side. Only registers behind one gate can share a leaf net.
 
@@ -942,7 +942,12 @@ a strap onto a macro's M4 bar next to a pin would otherwise stand closer to
 the wire that ends on the pin than M4's end-of-line spacing of 40 nm. The top
 reaches the banks' M6 pins by stacked vias down from its M9 straps, two
 columns of cuts wide, so that the M7 pad of each stack stays under M7's
-largest width of 640 nm.
+largest width of 640 nm. The M9 straps run every 10.8 um. Over the banks, the
+top's M8 straps are 0.96 um wide, every 10.8 um, and lie in the gaps between
+the banks' pairs of M6 supply pins, so that a stack stands on every pin row
+under every M9 strap of its supply (270 to 288 stacks a supply on each copy).
+The gaps sit differently in copies mirrored about the x axis, and the grid
+script finds them from the bank's pins.
 
 Static IR drop is limited to 3% on each rail in total. The drops of the two
 levels add, so the limit is shared out as 1.5% to the bank grid and 1.5% to the
@@ -951,9 +956,11 @@ request-buffer macro, 42.5 mW of macro power per bank, and for the logic power o
 the sustained atomic workload.
 
 Each level's own analysis feeds the bank's M6 pins along their whole length,
-so the resistance of those pins between the top's via stacks counts in
-neither. ``make measure-ir-feeds`` feeds each bank copy only where the stacks
-land, to show that part.
+so the resistance of those pins between the top's via stacks, and of the stacks
+themselves, counts in neither. ``make measure-ir-feeds`` feeds each bank copy
+through the stacks as drawn in the top's layout, with the kit's resistance per
+cut, and holds the copy to the bank's 1.5% and, with the top's worst cell, to
+3%.
 
 
 Targets
