@@ -522,3 +522,183 @@ column give the paths and the reasons.
      - 0
      - 17,949
      - `top_signoff <top_signoff.rst>`_
+   * - amu_top
+     - 4320fd9, sixteen spine chains in placed order
+     - Global route
+     - -67.3
+     - -526.9
+     - -0.3
+     - 451
+     -
+     - 17,798
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - Same
+     - Hold ECO, fill (extracted)
+     - +16.7
+     - 0
+     - +6.9
+     -
+     - 0
+     - 18,198
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - 4320fd9 with the order by leaf net in 3 um tiles (trial)
+     - Global route
+     - -42.5
+     - -209.9
+     - -2.3
+     - 147
+     -
+     - 17,437
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - Same
+     - Hold ECO, fill (extracted)
+     - +31.8
+     - 0
+     - +9.4
+     -
+     - 0
+     - 17,653
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - 4320fd9 with the order by leaf net in 6 um tiles (trial)
+     - Global route
+     - -70.4
+     - -70.4
+     - +4.9
+     - 167
+     -
+     - 17,320
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - Same
+     - Hold ECO, fill (extracted)
+     - +20.3
+     - 0
+     - +8.9
+     -
+     - 0
+     - 17,468
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - 2e61f41, order by leaf net in 3 um tiles (not equivalent to the RTL, see record)
+     - Hold ECO, fill (extracted)
+     - +23.4
+     - 0
+     - +9.2
+     -
+     - 0
+     - 17,746
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - 2e61f41 with M9 every 10.8 um (trial)
+     - Global route
+     - -31.6
+     - -358.7
+     - +0.8
+     - 324
+     -
+     - 17,315
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - Same
+     - Hold ECO, fill (extracted)
+     - +23.5
+     - 0
+     - +11.9
+     -
+     - 0
+     - 17,517
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - Banks' M8 straps of 1.6 um between pin pairs, M9 every 10.8 um (trial, 8 of 18 rows fed)
+     - Hold ECO, fill (extracted)
+     - +12.3
+     - 0
+     - +9.9
+     -
+     - 0
+     - 17,643
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - 437f272, M8 straps of 0.96 um between pin pairs, every row fed
+     - Global route
+     - -39.1
+     - -251.9
+     - -3.2
+     - 278
+     -
+     - 16,936
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - Same
+     - Hold ECO, fill (extracted)
+     - -17.0
+     - -24.0
+     - +10.1
+     -
+     - 0
+     - 17,388
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - 8067443, setup repair in the ECO
+     - Setup and hold ECO, fill (extracted)
+     - +3.7
+     - 0
+     - +10.2
+     -
+     - 0
+     - 17,497
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - 0cd1c7f, repair may spend more area a picosecond
+     - Global route
+     - -16.9
+     -
+     - +2.0
+     - 299
+     -
+     -
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - Same
+     - Setup and hold ECO (extracted)
+     - +20.9
+     - 0
+     - +10.2
+     -
+     - 0
+     -
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - e67c3d6, chain ends kept in place (equivalent again)
+     - Global route
+     - -51.1
+     - -120.1
+     - -3.2
+     - 328
+     -
+     - 17,345
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - Same
+     - Setup and hold ECO (extracted)
+     - +20.9
+     - 0
+     - +4.6
+     -
+     - 0
+     -
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - 5288f0d, ECO hold margin 7 ps
+     - Setup and hold ECO, fill (extracted)
+     - +20.4
+     - 0
+     - +9.9
+     -
+     - 0
+     - 17,837
+     - `top_closure <top_closure.rst>`_
