@@ -310,7 +310,9 @@ Later work gave four more findings. A cover whose run is still to come says so.
      - moderate
      - The planned size was corrected from the first synthesis, as the plan
        provides: 15,000 cells per bank and 70,000 for the top (7b2267e).
-     - The sign-off size check of both levels, run: to be filled
+     - The sign-off size check of both levels: ``signoff --only size`` at
+       2bad8b6 (amu_top 68,277 and amu_bank 13,891 cells), and the whole
+       sign-off runs of 5288f0d (``runs/top_signoff.rst``)
    * - 2
      - Each level's analysis feeds the banks' M6 supply pins along their whole
        length, and the sign-off's draws each bank's power at one node. The top
@@ -320,20 +322,24 @@ Later work gave four more findings. A cover whose run is still to come says so.
        copies drop 1.17% to 1.50% (``u_bank3``, VSS, 1.495% of the bank's
        1.5%), and the stacks add about 0.3% by hand estimate.
      - moderate
-     - ``make measure-ir-feeds`` now judges each copy fed at the stacks. M9
-       straps at half the pitch lowered the figure to 1.00% to 1.29%, but
-       their trial layout missed setup and was not adopted. The stacks are
-       still in no analysis.
-     - ``make measure-ir-feeds`` after ``make signoff`` at 14ac41b, for the
-       pins between the stacks. For the stacks, run: to be filled
+     - ``make measure-ir-feeds`` feeds each copy through the stacks as drawn,
+       with the kit's resistance per cut (e5a486c), which read 1.50% to
+       2.00%. Five of the 18 pin rows a supply had no stack, under an M8 strap
+       of the other supply. The top's M8 straps over the banks now lie between
+       the pin pairs and M9 runs every 10.8 um, so every row is fed (437f272):
+       0.93% to 1.14% per copy.
+     - ``make measure-ir-feeds`` (part of ``make measure-top``), with the bad
+       case ``top_thin_stacks``; ``runs/top_closure.rst``
    * - 3
      - The spine's flops are stitched into four chains of 6,329 flops, against
        558 in a bank chain, so every pattern shifts 6,329 cycles (63 us at
        100 MHz) and the spine alone sets the block's shift time.
      - moderate
-     - The spine's chains are stitched again as more, shorter chains.
+     - The spine has 16 chains of 1,582 and 1,583 flops on 16 more scan
+       ports a side (4320fd9), ordered by leaf net of the clock tree after the
+       tree is built.
      - ``make netsim`` (shift through every chain) and ``make
-       check-floorplan-top`` (chains), run: to be filled
+       check-floorplan-top`` (chains) on 5288f0d; ``runs/top_closure.rst``
    * - 4
      - Clock-gate mutants 12 and 14 survive. Mutant 12 holds the enable of the
        clock gate of lane 1's beat register at 1, and mutant 14 holds
@@ -341,6 +347,10 @@ Later work gave four more findings. A cover whose run is still to come says so.
        lane's free queue slots. The extra loads fill registers that nothing reads before they
        are written again, so only clock power changes, and no run sees it.
      - minor
-     - None yet. The mutants check passes with them (27 of 30 against 26),
-       but no test observes either enable.
-     - The mutants check, run: to be filled
+     - The specification gives each gate's enable, and a check bound to the
+       kit's gate cell judges every gate in ``make bench`` (57acd21), which
+       fails on both faults. The sign-off's bench may not reach inside the
+       design, so its mutants check still counts both as survivors (28 of
+       30).
+     - ``make bench``, ``bench-sim`` and ``bench-lanes4`` (in ``make test``);
+       ``runs/mutants.rst``
