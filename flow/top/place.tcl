@@ -48,47 +48,54 @@ proc scan_enable_nets {port} {
   }
   return $nets
 }
-set master [[ord::get_db] findMaster $scan_enable_buffer]
-set shared 0
-foreach net [scan_enable_nets $scan_enable_port] {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
+proc share_scan_enable {round} {
+  global scan_enable_buffer scan_enable_port scan_enable_fanout
+  set master [[ord::get_db] findMaster $scan_enable_buffer]
+  set shared 0
+  foreach net [scan_enable_nets $scan_enable_port] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
     }
-  }
-  if {[llength $loads] <= $scan_enable_fanout} continue
-  set groups [expr {int(ceil(double([llength $loads]) / $scan_enable_fanout))}]
-  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
-  set loads [lsort -integer -index 1 $loads]
-  for {set group 0} {$group < $groups} {incr group} {
-    set name "[$net getName]_share_$group"
-    set driver [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer]
-    set output [odb::dbNet_create [ord::get_db_block] $name]
-    set x 0
-    set y 0
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    foreach load $members {
-      lassign $load iterm load_x load_y
-      $iterm disconnect
-      $iterm connect $output
-      incr x $load_x
-      incr y $load_y
+    if {[llength $loads] <= $scan_enable_fanout} continue
+    set groups [expr {int(ceil(double([llength $loads]) / $scan_enable_fanout))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    set loads [lsort -integer -index 1 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+      set name "[$net getName]_share${round}_$group"
+      set driver [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer]
+      set output [odb::dbNet_create [ord::get_db_block] $name]
+      set x 0
+      set y 0
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      foreach load $members {
+        lassign $load iterm load_x load_y
+        $iterm disconnect
+        $iterm connect $output
+        incr x $load_x
+        incr y $load_y
+      }
+      [$driver findITerm A] connect $net
+      [$driver findITerm Y] connect $output
+      $driver setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $driver setPlacementStatus PLACED
     }
-    [$driver findITerm A] connect $net
-    [$driver findITerm Y] connect $output
-    $driver setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-    $driver setPlacementStatus PLACED
+    incr shared
   }
-  incr shared
+  puts "scan enable: $shared nets shared out to at most $scan_enable_fanout loads"
 }
-puts "scan enable: $shared nets shared out to at most $scan_enable_fanout loads"
+share_scan_enable 0
 estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
 repair_timing -setup -skip_pin_swap
+
+# Setup repair buffers the SE tree again, and can leave a net over the fanout limit.
+share_scan_enable 1
 detailed_placement
 check_placement
 
