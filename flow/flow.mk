@@ -289,8 +289,18 @@ check-floorplan: $(BANK_DIR)/4_place.def
 	    echo "tests/cases/bank_misplaced.def was not rejected by its checks"; exit 1; \
 	  fi
 
+# The bad case mirrors u_bank0 north to south, which turns its pins from band A to the outline.
 check-floorplan-top: $(TOP_DIR)/4_place.def
 	$(call check_floorplan,$<,amu_top,$(TOP_LEFS))
+	@mkdir -p $(TOP_DIR)/logs
+	@sed -e 's/^\( *- u_bank0 amu_bank + FIXED ( [0-9-]* [0-9-]* )\) N ;/\1 FS ;/' $< > $(TOP_DIR)/logs/bank_mirrored.def
+	@$(call check_floorplan,$(TOP_DIR)/logs/bank_mirrored.def,amu_top,$(TOP_LEFS)) > $(TOP_DIR)/logs/check_floorplan_case.log 2>&1; \
+	  grep "pins facing the spine" $(TOP_DIR)/logs/check_floorplan_case.log; \
+	  if grep -q "^FAIL pins facing the spine" $(TOP_DIR)/logs/check_floorplan_case.log; then \
+	    echo "u_bank0 mirrored: rejected, as it must be"; \
+	  else \
+	    echo "u_bank0 mirrored was not rejected by the pin check"; exit 1; \
+	  fi
 
 clean-layout:
 	rm -rf $(addprefix $(BANK_DIR)/,*.odb *.def *.gds *.sum *.metrics final.v final.spef logs handoff) $(addprefix $(TOP_DIR)/,*.odb *.def *.gds *.sum *.metrics final.v final.spef logs)

@@ -49,6 +49,10 @@ def read_lefs(paths):
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin:
                 master["pins"][pin] = words[1]
+            elif words[0] == "USE" and pin:
+                master.setdefault("use", {})[pin] = words[1]
+            elif words[0] == "RECT" and pin and pin not in master.setdefault("shapes", {}):
+                master["shapes"][pin] = tuple(float(value) for value in words[1:5])
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return masters
@@ -318,6 +322,39 @@ class Checker:
                 faults.append(f"{name} leaves {gap / self.micron:.2f} um to the outline on its {side}")
         self.report("channels", faults, f"{len(widths)} plain channels, widest {max(widths, default=0):.2f} um")
 
+    def check_pin_faces(self):
+        """Every signal pin of a partition lies on an edge that faces the spine, not the outline."""
+        if "plain_channels" not in self.settings or "bank_master" not in self.settings:
+            return
+        plain = set(zip(*[iter(tcl_list(self.setting("plain_channels")))] * 2))
+        master = self.masters.get(self.setting("bank_master"))
+        faults = []
+        counted = 0
+        if master is None or not master.get("shapes"):
+            self.report("pins facing the spine", [f"no pin shapes for {self.setting('bank_master')}"], "")
+            return
+        width, height = master["size"]
+        flips = {"N": (False, False), "FS": (False, True), "FN": (True, False), "S": (True, True)}
+        instances = [(name, c) for name, c in self.layout.components.items() if c["master"] == self.setting("bank_master")]
+        for name, component in sorted(instances):
+            flip_x, flip_y = flips.get(component["orient"], (None, None))
+            if flip_x is None:
+                faults.append(f"{name} is {component['orient']}, which the check does not know")
+                continue
+            for pin, (x0, y0, x1, y1) in sorted(master["shapes"].items()):
+                if master.get("use", {}).get(pin) in ("POWER", "GROUND"):
+                    continue
+                edges = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
+                side = min(edges, key=edges.get)
+                if flip_x:
+                    side = {"west": "east", "east": "west"}.get(side, side)
+                if flip_y:
+                    side = {"south": "north", "north": "south"}.get(side, side)
+                counted += 1
+                if (name, side) in plain:
+                    faults.append(f"{name}/{pin} is on its {side} edge, which faces the outline")
+        self.report("pins facing the spine", faults, f"{counted} partition pins in {len(instances)} instances on edges toward the spine")
+
     def drivers(self):
         owner_of = {}
         for net, terminals in self.layout.nets.items():
@@ -479,6 +516,7 @@ def main():
         checker.check_pins()
         checker.check_macros()
         checker.check_channels()
+        checker.check_pin_faces()
         checker.check_scan()
         checker.check_layers()
     print(f"{args.def_file}: {'FAIL' if checker.failed else 'PASS'}")
