@@ -10,12 +10,22 @@ network router stop is placed. The transfers at the ports are specified in
 *Neversink-AMU specification*. This document gives what the chip needs to place,
 feed, clock, time and test the block.
 
-Unless a table or sentence names another run, the figures below come from the
-layout that ``make signoff`` rebuilt from a clean clone of 14ac41b (layout of
-8625555, final DEF MD5 7409b24111f864361a2d616c2abc2e6a), and from the checks of
-that run (run record *Top: sign-off*, section "Whole make signoff from a clean
-clone"). The design is not signed off, because the top's sign-off is open for
-size and IR drop (see Supply and Size).
+Unless a table or sentence names another run, the figures below are those of
+the layout of 5288f0d, which ``make signoff`` rebuilt identically from a clean
+clone of that commit (top final DEF MD5 564ba8696a5cbb582113e24c23e3b2ff, bank
+final DEF MD5 89f20db9762a7b4cb0c6591e8746abd0). They come from the project's
+own checks run on a copy of that build: ``make timing-flat``, ``make
+timing-clock``, ``make measure-top``, ``make measure-hold`` and ``make netsim``,
+and from queries of its final DEF. The changes from the layout of 8625555 are
+described in run record *Top: scan chains, supply feed onto the banks, ECO*.
+
+Figures of the top's sign-off command come from ``make signoff`` at 14ac41b
+(layout of 8625555, run record *Top: sign-off*, section "Whole make signoff
+from a clean clone") and are marked as such, because the whole run of 5288f0d
+had not reported for the top when this was written. The bank's whole run of
+5288f0d gave SIGNOFF PASS on a bank layout identical to that of 14ac41b. The
+design is not signed off. The top's IR drop check was open at 14ac41b
+(figure of 14ac41b), as Supply describes.
 
 
 Outline
@@ -59,7 +69,7 @@ edge below the hub and the trunk, and invalidations leave on the notch's west
 inner edge. The rest of the west and south edges lies along bank outlines and
 carries no pins.
 
-.. list-table:: Signal pins, ``make top-pins`` on the routed top
+.. list-table:: Signal pins, from the final DEF of 5288f0d by the script of ``make top-pins``
    :header-rows: 1
    :widths: 34 16 30 20
 
@@ -69,11 +79,11 @@ carries no pins.
      - Layers
    * - ``req_*`` inputs (1,292) with ``req_valid``
      - West
-     - y 73.356 to 161.484
+     - y 74.316 to 160.784
      - M4, M6
    * - ``req_ready``
      - West
-     - y 125.772
+     - y 126.924
      - M4
    * - ``clk``
      - West
@@ -81,52 +91,55 @@ carries no pins.
      - M4
    * - ``rst_n``
      - West
-     - y 161.680
-     - M6
+     - y 160.812
+     - M4
    * - ``scan_en``
      - West
      - y 129.680, level with the axis of band B
      - M6
-   * - ``scan_in`` of the spine's chains
+   * - ``scan_in[15:0]``, spine chains
      - West
-     - y 1.164 to 1.296
+     - y 1.164 to 1.936
      - M4, M6
-   * - ``scan_out`` of the spine's chains
+   * - ``scan_out[15:0]``, spine chains
      - West
-     - y 67.788 to 86.988
+     - y 66.348 to 67.472
      - M4, M6
-   * - ``scan_in``, ``scan_out`` of banks 0 and 1
+   * - ``scan_in[23:16]``, ``scan_out[23:16]``, banks 0 and 1
      - West
-     - y 155.724 to 161.676
+     - y 160.908 to 161.680
      - M4, M6
-   * - ``scan_in``, ``scan_out`` of bank 2
+   * - ``scan_in[27:24]``, ``scan_out[27:24]``, bank 2
      - East
      - y 159.180 to 159.564
      - M4, M6
-   * - ``scan_in``, ``scan_out`` of bank 3
+   * - ``scan_in[31:28]``, ``scan_out[31:28]``, bank 3
      - East
      - y 99.948 to 100.332
      - M4, M6
    * - ``rsp_*`` outputs (1,080) with ``rsp_valid``, and ``rsp_ready``
      - South
-     - x 122.220 to 215.184
+     - x 123.920 to 215.184
      - M5, M7
    * - ``inv_*`` outputs (14) with ``inv_valid``, and ``inv_ready``
      - Notch, west inner edge (x 256.554)
      - y 268.048 to 380.748
      - M4, M6
 
-The 2,435 signal pins stand at least two tracks apart on their layer, 0.096 um
-on M4 and M5 and 0.128 um on M6 and M7. Pin shapes are 0.084 x 0.024
-um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um on M6 and 0.032 x 0.069 um on
-M7. The sixteen pins on the notch's edge are 0.3 um long and stop short of the
-edge, by 0.096 um on M4 and 0.128 um on M6, because the router takes the notch
-as a wide obstruction and asks that spacing. The chip's wires to them must
+The 2,459 signal pins stand at least two tracks apart on their layer, 0.096 um
+on M4 and M5 and 0.128 um on M6 and M7. Pin shapes are 0.084 x 0.024 um on M4,
+0.024 x 0.084 um on M5, 0.069 x 0.032 um on M6 (0.070 x 0.032 um for
+``scan_en``) and 0.032 x 0.069 um on M7. The sixteen pins on the notch's edge
+are 0.3 um long and stop short of the edge, by 0.096 um on M4 and 0.128 um on
+M6, because the router takes the notch as a wide obstruction and asks that
+spacing. The chip's wires to them must
 reach that far into the outline. The pin file, one row a pin with its direction,
 layer, position and edge, is written by ``make top-pins`` (``make bank-pins`` for
 the bank).
 
-The scan pins of banks 2 and 3 are on the east edge beside band B, so that those
+The block has 32 scan inputs and 32 scan outputs. Bits 15 to 0 carry the
+spine's sixteen chains and bits 4k+19 to 4k+16 the four chains of bank *k*. The
+scan pins of banks 2 and 3 are on the east edge beside band B, so that those
 chains do not cross the die. ``scan_en`` enters level with band B, from where the
 block's own route runs east to banks 2 and 3 and north to band A.
 
@@ -140,9 +153,9 @@ Supply
 
 The supply pins are the M9 straps of ``VDD`` and ``VSS``. They run north to
 south, 1.6 um wide, in pairs 2.8 um apart (1.2 um between edges), at a pitch of
-21.6 um.
+10.8 um.
 
-.. list-table:: M9 supply straps, DEF of the routed top
+.. list-table:: M9 supply straps, final DEF of 5288f0d
    :header-rows: 1
    :widths: 20 40 40
 
@@ -150,20 +163,30 @@ south, 1.6 um wide, in pairs 2.8 um apart (1.2 um between edges), at a pitch of
      - Strap centres (um)
      - Extent in y (um)
    * - ``VSS``
-     - x = 3.080 + 21.6 *k*, *k* = 0 to 17
-     - 1.071 to 388.269 for *k* up to 11, 1.071 to 258.480 for *k* from 12
+     - x = 3.080 + 10.8 *k*, *k* = 0 to 35
+     - 1.071 to 388.269 for *k* up to 23, 1.071 to 258.480 for *k* from 24
    * - ``VDD``
-     - x = 5.880 + 21.6 *k*, *k* = 0 to 17
-     - 1.071 to 388.269 for *k* up to 11, 1.071 to 258.480 for *k* from 12
+     - x = 5.880 + 10.8 *k*, *k* = 0 to 34
+     - 1.071 to 388.269 for *k* up to 23, 1.071 to 258.480 for *k* from 24
 
-The six pairs east of x 256.554 stand below the notch and stop 1 um short of
-its south edge. The chip's grid or bumps must land on these 36 straps, on both
-nets and over the whole outline. The sign-off's analysis holds every strap at
-the supply along its whole length. The project's measurements below feed the
-straps instead through a modelled array of 70 um bumps at a pitch of 140 um in
-x and y, of which each net takes one in three. A chip that feeds the straps
-more sparsely than that adds drop along the straps that no figure below
-contains.
+The 23 straps east of x 256.554 stand below the notch and stop 1 um short of
+its south edge. The last ``VSS`` strap (x 381.080) has no ``VDD`` partner,
+because that strap would fall outside the core. The chip's grid or bumps must
+land on these 71 straps, on both nets and over the whole outline. The
+sign-off's analysis holds every strap at the supply along its whole length.
+The project's measurements below feed the straps instead through a modelled
+array of 70 um bumps at a pitch of 140 um in x and y, of which each net takes
+one in three. A chip that feeds the straps more sparsely than that adds drop
+along the straps that no figure below contains.
+
+Inside the outline the top reaches each bank's M6 supply pins by stacked vias
+from its M9 straps. Over the banks the top's M8 straps are 0.96 um wide, every
+10.8 um, and lie between the banks' pairs of pins, so a stack stands on every
+pin row under every M9 strap of its supply. ``u_bank0`` and ``u_bank1`` take
+288 stacks on each net, and ``u_bank2`` and ``u_bank3`` 270 on ``VDD`` and 288
+on ``VSS`` (``make measure-ir-feeds``). A full stack has 64 V6, 8 V7 and 6 V8
+cuts and 2.2 ohm, of which V7 and V8 take 47% and 48%. Some ``VDD`` stacks of
+``u_bank0`` and ``u_bank1`` have fewer cuts, up to 6.9 ohm.
 
 Static IR drop is limited to 3% on each rail, shared out as 1.5% to the bank
 grid and 1.5% to the top grid, because the drops of the two levels add. Both
@@ -172,63 +195,56 @@ before the straps is outside the 3% and belongs to the chip's own budget.
 
 The block draws 296.7 mW at the typical corner on the sustained workload
 (sign-off power, each bank taken at the 66.12 mW of its own run), about
-424 mA on each rail at 0.7 V. This is an estimate, because 236.6 mW of it is
-the memories' power (59.14 mW a bank in the bank's own run).
+424 mA on each rail at 0.7 V (figure of 14ac41b). This is an estimate,
+because 236.6 mW of it is the memories' power (59.14 mW a bank in the bank's
+own run).
 
 Every drop figure here is an estimate, because the memories draw most of the
-power. The sign-off's own IR drop check fails at the top and is listed open as
-a fault of its model (row ``amu_top:ir`` of the pending list). It draws each bank's
-whole power at one node on the bank's centre line and reads the drop at that
-node: 8.05% on ``VDD`` and 6.84% on ``VSS`` at ``u_bank2``. In the same analysis
-the top's worst cell drops 0.79% and 0.56%. The project's own measurements stand
-in for it:
+power. The sign-off's own IR drop check failed at the top and is listed open as
+a fault of its model (row ``amu_top:ir`` of the pending list). It draws each
+bank's whole power at one node on the bank's centre line and reads the drop at
+that node: 8.05% on ``VDD`` and 6.84% on ``VSS`` at ``u_bank2``, while the
+top's worst cell dropped 0.79% and 0.56% in the same analysis
+(figure of 14ac41b). The project's own measurements stand in for it:
 
-.. list-table:: Static IR drop, estimates (4 mW per data macro, 1.5 mW per buffer macro)
+.. list-table:: Static IR drop, estimates (4 mW per data macro, 1.5 mW per buffer macro), ``make measure-top`` on the layout of 5288f0d
    :header-rows: 1
-   :widths: 40 14 14 12 20
+   :widths: 46 18 18 18
 
    * - Figure
      - VDD
      - VSS
      - Limit
-     - Run
    * - Bank grid, pins fed along their length (``make measure-ir-bank``)
      - 0.951%
      - 0.799%
      - 1.5%
-     - ``make signoff`` at 14ac41b
    * - Top grid, the top's cells (``make measure-ir-top``)
-     - 0.998%
-     - 0.989%
+     - 0.639%
+     - 0.654%
      - 1.5%
-     - ``make signoff`` at 14ac41b
    * - Both levels together
-     - 1.949%
-     - 1.788%
+     - 1.590%
+     - 1.453%
      - 3%
-     - ``make signoff`` at 14ac41b
-   * - Each bank copy fed only where the top's via stacks land
+   * - Each bank copy fed through the top's via stacks as drawn
        (``make measure-ir-feeds``)
-     - 1.17% to 1.50%
-     - 1.17% to 1.50%
+     - 1.139% to 1.143%
+     - 0.929%
      - 1.5%
-     - after ``make signoff`` at 14ac41b, same layout
-   * - The same with the top's worst cell
-     - at most 2.484%
-     - at most 2.484%
-     - 3%
-     - after ``make signoff`` at 14ac41b, same layout
-   * - The via stacks from M9 to the banks' M6 pins
-     - about 0.3% per bank
-     - about 0.3% per bank
+   * - Of which in the stacks (not judged)
+     - 0.137% to 0.141%
+     - 0.107% to 0.108%
      -
-     - hand estimate, in no analysis
+   * - The same copy with the top's worst cell
+     - at most 1.782%
+     - at most 1.583%
+     - 3%
 
-The worst copy fed at the stacks is ``u_bank3`` on ``VSS``, 1.495% against the
-bank's 1.5%. With the via stacks, which no analysis contains, it would come to
-about 1.8%, past the bank's share, while the total stays within 3%. The
-measurements give M8 and M9, which have no resistance in the platform, the
-sheet resistance of M7.
+The worst copy fed through the stacks is ``u_bank0`` (and its mirror image
+``u_bank1``) on ``VDD``, 1.143% against the bank's 1.5%. The measurements give
+M8 and M9, which have no resistance in the platform, the sheet resistance of
+M7.
 
 
 Clock
@@ -242,7 +258,7 @@ pins, and each bank has its own tree inside its outline. The top's tree reaches
 each bank clock pin ahead of the spine's registers by the bank's own insertion
 delay, so the banks' registers are clocked with the spine's.
 
-.. list-table:: Clock arrival after the ``clk`` pin (ps), ``make timing-clock`` in ``make signoff`` at 14ac41b
+.. list-table:: Clock arrival after the ``clk`` pin (ps), ``make timing-clock`` on the layout of 5288f0d
    :header-rows: 1
    :widths: 34 22 10 22 12
 
@@ -252,24 +268,24 @@ delay, so the banks' registers are clocked with the spine's.
      - FF: earliest, mean, latest
      - FF skew
    * - Spine registers (25,313)
-     - 394.2, 421.0, 463.7
-     - 69.5
-     - 235.3, 250.0, 286.1
-     - 50.8
+     - 368.7, 392.9, 418.3
+     - 49.7
+     - 217.1, 233.2, 256.2
+     - 39.1
    * - Bank clock pins ``u_bank0`` to ``u_bank3``
-     - 251.4, 251.4, 253.9, 255.6
+     - 227.1, 227.1, 223.4, 222.9
      -
-     - 157.7, 157.7, 157.9, 157.6
+     - 140.4, 140.5, 142.4, 142.0
      -
    * - Registers of each bank (2,229 a bank)
-     - means 409.2, 409.2, 412.2, 415.6
+     - means 385.0, 385.1, 380.5, 379.9
      - 12.3
-     - means 247.9, 248.0, 249.4, 249.6
+     - means 230.8, 230.8, 233.4, 232.9
      - 15.2
    * - Memory clock pins of each bank (22 a bank), estimate
-     - means 404.8, 404.9, 407.9, 411.2
+     - means 380.7, 380.8, 376.1, 375.6
      - 11.2
-     - means 248.1, 248.2, 249.6, 249.8
+     - means 231.0, 231.1, 233.6, 233.1
      - 12.3 to 12.4
    * - The bank alone, registers after its own ``clk`` pin
      - 171.2, 177.3, 183.5
@@ -278,16 +294,17 @@ delay, so the banks' registers are clocked with the spine's.
      - 15.2
 
 Skew is the latest less the earliest arrival with the late derate. With the
-early derate the earliest spine register is clocked at 341.0 ps at SS. The
-sign-off's clock check finds the registers on port paths within 37.6 ps of
+early derate the earliest spine register is clocked at 314.0 ps at SS. The
+sign-off's clock check found the registers on port paths within 37.6 ps of
 their mean arrival of 391.8 ps at SS (limit 52.1 ps, 5% of the period), and
-within 32.7 ps of 235.6 ps at FF. The largest clock slew at a register is
-51.9 ps at TT (limit 60 ps).
+within 32.7 ps of 235.6 ps at FF, and the largest clock slew at a register was
+51.9 ps at TT against a limit of 60 ps (figure of 14ac41b).
 
 The chip's tree ends at the ``clk`` pin. The port budgets below count from the
 mean arrival at the block's registers, so the chip must clock the pin early by
-that mean insertion (391.8 ps at SS, 235.6 ps at FF) against its own registers
-that face the block, or each budget loses the difference.
+that mean insertion against its own registers that face the block, or each
+budget loses the difference. The spine's registers have a mean of 392.9 ps at
+SS and 233.2 ps at FF in ``make timing-clock``.
 
 
 Port timing
@@ -325,12 +342,14 @@ outside the block, minimum 0.
 The sign-off timed the block with the banks' timing views and passed every
 mode at SS, TT and FF: worst setup +15.8 ps at SS (``rsp_ready`` into the side
 buffer's use count), worst output setup +90.6 ps, worst hold +5.0 ps at FF on a
-scan hop inside the spine, and worst output hold +47.2 ps at FF. Flat timing
-with both levels' parasitics (``make timing-flat``) gives the slack by port
-group below. The request inputs have no margin to give: the worst path, from
-``req_op[6]`` into the beat register, keeps +3.8 ps at SS.
+scan hop inside the spine, and worst output hold +47.2 ps at FF
+(figure of 14ac41b). Flat timing with both levels' parasitics (``make
+timing-flat``) ends at +20.4 ps of setup at SS and +9.9 ps of hold at FF, both
+inside the spine, and gives the slack by port group below. The tightest port path runs from
+``rsp_ready`` into the side buffer's use count (``u_side.used[3]``) and keeps
++26.6 ps at SS. The request inputs keep +52.2 ps.
 
-.. list-table:: Slack by port group (ps), the flat session of ``make timing-flat`` grouped by port, on the layout of ``make signoff`` at 14ac41b
+.. list-table:: Slack by port group (ps), a query of the flat session of ``make timing-flat`` on the layout of 5288f0d, grouped by port
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -340,44 +359,44 @@ group below. The request inputs have no margin to give: the worst path, from
      - Hold, FF
    * - ``req_*`` inputs
      - 420
-     - +3.8
-     - +25.5
+     - +52.2
+     - +24.0
    * - ``rsp_ready``
      - 420
-     - +20.5
-     - +70.5
+     - +26.6
+     - +59.7
    * - ``inv_ready``
      - 420
-     - +72.5
-     - +56.0
+     - +89.1
+     - +53.9
    * - ``rst_n``
      - 420
-     - +51.8
-     - +64.5
+     - +71.3
+     - +58.9
    * - ``scan_en``
      - 420
-     - +39.2
-     - +51.7
+     - +57.9
+     - +64.9
    * - ``scan_in``
      - 420
-     - +156.1
-     - +15.8
+     - +168.4
+     - +28.9
    * - ``req_ready``
      - 520
-     - +116.1
-     - +116.2
+     - +133.1
+     - +106.4
    * - ``rsp_*`` outputs
      - 520
-     - +38.7
-     - +27.5
+     - +34.3
+     - +26.1
    * - ``inv_*`` outputs
      - 470
-     - +169.2
-     - +69.1
+     - +188.8
+     - +77.6
    * - ``scan_out``
      - 520
-     - +63.5
-     - +46.4
+     - +89.4
+     - +35.5
 
 None of these port paths passes through a memory, so none rests on the SRAM
 models.
@@ -429,9 +448,9 @@ cycles after R, while ``rsp_valid`` is low. The testbench run ``+test=reset``
 pulses ``rst_n`` for one cycle in mid-traffic and for six cycles with the hold
 and side buffers in use, and takes a waiting beat at the first edge at which
 ``req_ready`` is high each time (``make bench`` at 7b2267e, and the sign-off's
-bench and gate-level checks at 14ac41b). ``make netsim`` resets the routed
-netlist for one cycle from an unknown state: no control output is unknown
-afterwards, and ``req_ready`` rises at H + 20.
+bench and gate-level checks at 14ac41b) (figure of 14ac41b). ``make netsim``
+resets the routed netlist of 5288f0d for one cycle from an unknown state: no
+control output is unknown afterwards, and ``req_ready`` rises at H + 20.
 
 
 Scan
@@ -446,9 +465,14 @@ bank chains pass through the top to its pins with no register at the top. Each
 flop of a chain takes the complement of the one before it, so a chain of odd
 length returns the shifted data inverted.
 
-The table holds every figure of the chains.
+The spine's chains are ordered after the clock tree, so that flops on one leaf
+net of the tree follow each other within short stretches of each chain. The
+order of the routed netlist is the file ``scan_chains_cts.tsv`` of the top's
+build, one row a flop with its chain, position and polarity. The hand-off
+folder does not contain it, so a chip that generates its own patterns must
+take it from the build or trace it in the netlist.
 
-.. list-table:: Scan chains, ``make netsim`` on the routed netlists in ``make signoff`` at 14ac41b
+.. list-table:: Scan chains, ``make netsim`` on the routed netlists of 5288f0d
    :header-rows: 1
    :widths: 32 26 22 20
 
@@ -456,21 +480,21 @@ The table holds every figure of the chains.
      - Chains
      - Flops per chain
      - Data at ``scan_out``
-   * - bits [3:0]
-     - spine, chains 0 to 3
-     - 6,329, 6,328, 6,328, 6,328
-     - chain 0 inverted, chains 1 to 3 as shifted in
-   * - bits [4k+7:4k+4], for bank *k* = 0 to 3
+   * - bits [15:0]
+     - spine, chains 0 to 15
+     - 1,583 for chain 0, 1,582 for chains 1 to 15
+     - chain 0 inverted, chains 1 to 15 as shifted in
+   * - bits [4k+19:4k+16], for bank *k* = 0 to 3
      - ``u_bank``\ *k*, chains 0 to 3
      - 558, 557, 557, 557
      - chain 0 as shifted in, chains 1 to 3 inverted
-   * - all 20 pairs
-     - 4 spine chains, 16 bank chains
+   * - all 32 pairs
+     - 16 spine chains, 16 bank chains
      - 25,313 spine flops, 2,229 a bank, 34,229 in all
      -
    * - longest chain
      - spine chain 0
-     - 6,329 shift cycles, 63.3 us a load at 100 MHz
+     - 1,583 shift cycles, 15.8 us a load at 100 MHz
      -
 
 Every chain returned its pattern in the shift simulation, and a chain cut on
@@ -480,39 +504,44 @@ purpose failed it.
 Hand-off views
 ==============
 
+``make handoff`` builds the hand-off folder from a clean checkout, and ``make
+signoff`` ends with it. Its files, the read-back of every view and the manifest
+are described in *Hand-off folder*.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 30 70
 
    * - View
-     - Target
      - Content
    * - ``amu_top`` GDS
-     - ``make top-handoff``
      - Layout with the banks' GDS merged in. The memories have no layout in the
        kit, so their cells hold only their outline
-   * - ``amu_top`` DEF, netlist, SPEF
-     - ``make top-final``
-     - Routed design with the chains stitched, and its parasitics
+   * - ``amu_top`` LEF
+     - Abstract with the bounding box as its size and blockages that leave the
+       notch open on every layer. The exact outline is in the GDS and the DEF
+   * - ``amu_top`` Liberty at SS, TT and FF
+     - Timing models written with the banks' models of the same corner. Arcs
+       through the memories rest on the SRAM models and are estimates
+   * - ``amu_top`` netlist, SPEF
+     - Routed netlist with the chains stitched, and the top level's
+       parasitics without the banks' insides
+   * - ``amu_top`` SDC, ``func`` and ``shift``
+     - Constraints of each mode written from the routed top, every port delay
+       given against a register clock pin
    * - ``amu_top`` pin file
-     - ``make top-pins`` (in ``top-handoff``)
      - One row a pin: direction, layer, position and edge
-   * - ``amu_top`` constraints
-     - ``constraints/``
-     - The ``func`` and ``shift`` SDC that the block was built and signed off
-       with
-   * - ``amu_top`` flat timing and clock arrival
-     - ``make timing-flat``, ``make timing-clock``
-     - Setup and hold across both levels at SS and FF, and the tables of the
-       Clock section
+   * - Flat timing at SS and FF
+     - Setup and hold across both levels, and the clock arrival at each
+       level's registers and memories
    * - ``amu_bank`` GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC, pin file
-     - ``make bank-handoff``
-     - The partition's views. Its SDC holds its port budgets (*Bank port
-       budgets*), and for flat timing its parasitics are read once for each
+     - The partition's views. Its port budgets (*Bank port budgets*) are
+       included, and for flat timing its parasitics are read once for each
        instance path ``u_bank0`` to ``u_bank3``
 
-No abstract or Liberty view of ``amu_top`` is built, and no SDC is written from
-the routed top. A chip that times the block as a macro needs both.
+The top's LEF, Liberty and SDC have been written since 78f937e. The figures of
+this document were not taken from a hand-off folder, and the folder of the
+whole run of 5288f0d had not been reported when they were taken.
 
 
 Obligations outside the block
@@ -545,12 +574,16 @@ Size
 
 At synthesis the spine has 67,481 cells (67,338 without buffers and ties) and
 25,313 registers, and each bank 13,906 (synthesis at 08084fe and c87e1a0, run
-record *First synthesis*). The placed and routed top has 113,189 cells outside
-the banks and each bank 18,268. The planned size was corrected from the first
-synthesis to 15,000 cells per bank and 70,000 for the top at 7b2267e. The last
-sign-off size check, in ``make signoff`` at 14ac41b, still judged the spine
-against the earlier plan and left it open, and it has not been run against the
-corrected plan.
+record *First synthesis*). The planned size was corrected from the first
+synthesis to 15,000 cells per bank and 70,000 for the top at 7b2267e. The
+sign-off size check passes against that plan, with 68,277 cells at the top and
+13,891 at the bank, buffers and ties aside (``signoff run --only size`` at
+2bad8b6).
+
+On the layout of 5288f0d the routed top has 111,740 cells outside the banks,
+with 17,837 um2 of cell area, and each bank 18,268 (the final stage's metrics).
+Hold buffers are 24,916 of the top's cells, 20,087 of them on scan hops between
+flops on different leaf nets of the clock tree (``make measure-hold``).
 
 
 Not judged
@@ -566,10 +599,12 @@ The following are outside every check that was run:
 - Most of the die in DRC. The deck reads a sample of 10 um windows: 305 of the
   top's 1,521 a draw, in nine draws (the sign-off's own and seeds 1 to 8), and
   36 of the bank's 170, in five draws (its own and seeds 1 to 4), on the
-  layouts of 8625555 and 14ac41b (run record *Top: sign-off*). Draws can
-  overlap, and one marker pair inside a bank was found by a top draw after the
-  bank's own had missed it.
-- The drop in the top's stacked vias onto the banks' M6 pins (see Supply).
+  layout of 8625555 as run record *Top: sign-off* gives (figure of 14ac41b).
+  Draws can overlap, and one marker pair inside a bank was found by a
+  top draw after the bank's own had missed it.
+- The sign-off checks of the top on the layout of 5288f0d, until its whole run
+  reports. Equivalence was last proved on the top of e67c3d6, before the ECO's
+  hold margin was raised to 7 ps.
 - Antennas, because the kit has no antenna rules.
 - Slow and fast parasitics apart: ASAP7 has one set of RC rules, which serves
   both corners.

@@ -15,14 +15,41 @@ it last ran. Items that no run covers are collected under Gaps.
 
    * - Run
      - What ran
+   * - L
+     - The project's own checks on a copy of the build of 5288f0d, whose layout
+       ``make signoff`` rebuilt identically from a clean clone of that commit
+       (top final DEF MD5 564ba8696a5cbb582113e24c23e3b2ff): ``make
+       timing-flat``, ``timing-clock``, ``measure-top`` (with
+       ``measure-ir-bank`` and ``measure-ir-feeds``), ``measure-hold`` and
+       ``netsim``, every one passed
+   * - P
+     - Queries of the build of L made for this document, not make targets: the
+       pin list written from the final DEF by the script of ``make top-pins``,
+       and the flat session of ``make timing-flat`` grouped by port
+   * - S5
+     - ``make signoff`` from a clean clone of 5288f0d. ``amu_bank`` SIGNOFF PASS
+       (29 passed, setup +38.6 ps, hold +7.4 ps, 66.12 mW). The top's run had
+       not reported when this table was written
    * - S
      - ``make signoff`` from a clean clone of 14ac41b: both levels rebuilt to
        GDS (the layout of 8625555), the sign-off of each, then the project's
-       own checks. ``amu_bank`` SIGNOFF PASS, ``amu_top`` SIGNOFF OPEN (size,
-       ir), every own check passed (run record *Top: sign-off*, section
-       "Whole make signoff from a clean clone")
-   * - F
-     - ``make measure-ir-feeds`` after S, on the same layout (same record)
+       own checks. ``amu_bank`` SIGNOFF PASS, ``amu_top`` SIGNOFF OPEN (size
+       against the first plan, ir), every own check passed (run record *Top:
+       sign-off*, section "Whole make signoff from a clean clone")
+   * - Z
+     - ``signoff run --only size`` of both levels at 2bad8b6, against the
+       corrected plan
+   * - T
+     - Runs recorded with the scan, feed and ECO changes from 8625555 to
+       5288f0d (run record *Top: scan chains, supply feed onto the banks, ECO*)
+   * - H
+     - ``make handoff`` when it was added at 78f937e: every view read back in a
+       fresh session, and three spoilt folders rejected
+   * - G
+     - ``make bench``, ``bench-sim`` and ``bench-lanes4`` with the clock-gate
+       check, its two bad RTL copies, and ``signoff run --only mutants`` of
+       both levels, recorded at 57acd21 (run record *Mutants at the top*,
+       section "Clock gates held open")
    * - B
      - ``make bench`` (Verilator) and ``make bench-lanes4`` (the simulator,
        every bank at four ALU lanes) at 7b2267e: 12 of 12 runs pass in each
@@ -131,10 +158,11 @@ Rates, size and clocking
    * - 4: about 22,000 cells per bank and 15,000 for the spine, corrected at
        the first synthesis
      - Synthesis: 13,906 per bank, 67,481 for the spine. The plan is now
-       15,000 and 70,000 (7b2267e). The sign-off size check of S judged the
-       top against the first plan: 67,338 cells against 45,000
-     - Y, S
-     - open (``amu_top:size``), not run against the corrected plan
+       15,000 and 70,000 (7b2267e). The sign-off size check passes against it:
+       68,277 cells at the top and 13,891 at the bank
+     - Y, Z
+     - met against the corrected plan. The spine is about 4.5 times the first
+       estimate
    * - 4: ``ALU_LANES`` planned 8, accepted 4 to 8
      - ``ALU_LANES`` = 8 is built. ``make bench-lanes4`` runs all twelve runs at
        four lanes, with latency figure 13. Four lanes are not laid out
@@ -150,15 +178,22 @@ Rates, size and clocking
      - S
      - met
    * - 5: full scan
-     - ``make netsim`` (shift through every chain of both levels),
-       ``make check-floorplan`` and ``check-floorplan-top`` (chains)
-     - S
+     - ``make netsim``: shift through the bank's 4 chains and the top's 32
+       (16 spine chains of 1,583 and 1,582 flops, 16 bank chains), and a cut
+       chain rejected. ``make check-floorplan`` and ``check-floorplan-top``
+       (chains), with sixteen spine chains at placement in T
+     - L, S, T
      - met
    * - 5: clock gating
-     - Clock gates behind a wrapper with their test enable on ``scan_en``; the
-       mutants check. Mutants 12 and 14, which hold two gates open, survive
-     - S
-     - partial
+     - Clock gates behind a wrapper with their test enable on ``scan_en``. The
+       clock-gate check in the project's bench builds judges every gate at
+       every edge after reset and fails all twelve runs on either RTL copy
+       with a gate held open (mutants 12 and 14). It judges the enables in full
+       for the beat-register and egress gates and the others on idle edges.
+       The sign-off bench may not reach inside the design, so the sign-off's
+       mutants check still counts mutants 12 and 14 as survivors (28 of 30)
+     - G
+     - met in the project's bench. The sign-off counts two survivors
 
 
 Floorplan and targets
@@ -181,9 +216,10 @@ Floorplan and targets
      - partial
    * - 6: requests on the west edge, responses on the south edge,
        invalidations on the notch's inner edges
-     - ``make check-floorplan-top``, pin sides: 2,435 pins on their edges and
-       layers
-     - S
+     - ``make check-floorplan-top``, pin sides (2,435 pins in S, four spine
+       chains). The pin list of 5288f0d puts all 2,459 signal pins on their
+       edges, the 64 scan pins included
+     - S, P
      - met
    * - 6: four banks, two mirrored pairs of one partition about the spine
      - ``make check-floorplan-top``, macro orientation (R0, MX, MY, R180); the
@@ -191,9 +227,9 @@ Floorplan and targets
      - S
      - met
    * - 7: setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
-     - The sign-off's slack check, every mode: bank +38.6 ps and +7.4 ps, top
-       +15.8 ps and +5.0 ps
-     - S
+     - The sign-off's slack check, every mode: bank +38.6 ps and +7.4 ps (S5),
+       top +15.8 ps and +5.0 ps (figure of 14ac41b)
+     - S5, S
      - met as an estimate at the macro pins
    * - 7: clock uncertainty 30 ps for setup and 8 ps for hold
      - SDC of both levels; the sign-off's sdc check
@@ -212,30 +248,32 @@ Floorplan and targets
      - met
    * - 7: plain channels between partitions at most 12 um
      - ``make measure-channels`` and ``check-floorplan-top``: seven channels,
-       widest 1.10 um
-     - S
+       widest 1.104 um
+     - L, S
      - met
    * - 7: partitions on M1 to M6, the top to M7 and over partitions on M7 only,
        M8 and M9 for power
-     - The sign-off's routing check at both levels; ``make measure-layers-bank``
-       and ``measure-layers-top`` (0 um off M7 over the banks, supply pins on M9
-       only)
-     - S
+     - The sign-off's routing check at both levels (figure of 14ac41b);
+       ``make measure-layers-bank`` and ``measure-layers-top`` (0 um off M7
+       over the banks, supply pins on M9 only)
+     - S, L
      - met
    * - 7: SLVT at most 25% of the cells at each level
      - ``make measure-slvt-bank`` and ``measure-slvt-top``: 0 of 18,268 and 0 of
-       113,189
-     - S
+       111,740
+     - S, L
      - met
    * - 7: static IR drop within 3% per rail, at 4 mW per data macro and 1.5 mW
        per buffer macro
-     - ``make measure-ir-bank`` and ``measure-ir-top``: 1.949% and 1.788%
-       together. ``make measure-ir-feeds``: each copy fed at the top's via
-       stacks 1.17% to 1.50%, at most 2.484% with the top. The sign-off's ir
-       check at the top reads 8.05% at a single node (listed as a fault of its
-       model). The via stacks are in no analysis
-     - S, F
-     - open (``amu_top:ir``), estimate
+     - ``make measure-ir-bank`` and ``measure-ir-top``: 1.590% and 1.453%
+       together. ``make measure-ir-feeds``: each copy fed through 270 to 288
+       via stacks a supply as drawn, 0.929% to 1.143% (the stacks 0.107% to
+       0.141%), at most 1.782% with the top's worst cell. The sign-off's ir
+       check at the top read 8.05% at a single node, listed as a fault of its
+       model (figure of 14ac41b)
+     - L, S
+     - met as an estimate in the project's measurements. Open in the sign-off
+       (``amu_top:ir``)
    * - 7: at most 13 cycles from request accepted to response valid,
        uncontended, at the farthest bank
      - ``+test=latency``, ``FIGURE latency_cycles``: 12 at eight ALU lanes and
@@ -254,12 +292,13 @@ Floorplan and targets
      - partial
    * - 8: the partition closes against those budgets alone
      - The bank's whole sign-off with its own SDC
-     - S (SIGNOFF PASS)
+     - S, S5 (SIGNOFF PASS)
      - met
    * - 8: flat timing with parasitics across both levels closes at both corners
-     - ``make timing-flat``: SS +3.8 ps setup and +30.2 ps hold, FF +221.5 ps
-       and +6.1 ps; across the bank edges at SS at least +63.5 ps
-     - S
+     - ``make timing-flat``: SS +20.4 ps setup and +32.7 ps hold, FF +211.4 ps
+       and +9.9 ps. Across the bank edges at SS at least +63.0 ps. By port
+       group at least +26.6 ps of setup at SS and +24.0 ps of hold at FF
+     - L, P
      - met
    * - 8: every partition port faces the spine in all four instances
      - ``make check-floorplan``: all 611 bank pins on the bank's south edge.
@@ -284,8 +323,9 @@ Risks and exit criteria
      - Status
    * - The far bank's buses bend round the router stop within the latency bound
      - One trunk register each way for banks 2 and 3; ``+test=latency`` (12
-       cycles at banks 2 and 3); the routed top with 0 router violations
-     - S, B
+       cycles at banks 2 and 3); the routed top of 5288f0d with 0 router
+       violations
+     - S, B, L
      - met
    * - The forwarding loop is fixed at one cycle
      - ``+test=atomics`` (forwarded chain at one per cycle); the bank's setup
@@ -294,17 +334,20 @@ Risks and exit criteria
      - met
    * - Mirroring reverses the pin order in half the instances
      - The spine's pin assignment follows it; the top's LVS traced to every
-       bank pin; flat timing with the bank's netlist at each instance path
-     - S
+       bank pin (figure of 14ac41b); flat timing with the bank's netlist at
+       each instance path
+     - S, L
      - met
    * - The partition signs off once against its budgets
      - The bank's whole sign-off
-     - S (SIGNOFF PASS)
+     - S, S5 (SIGNOFF PASS)
      - met
    * - The assembled top passes flat sign-off
-     - The top's whole sign-off (28 checks pass), ``make timing-flat``
-     - S
-     - open (size, ir)
+     - The top's whole sign-off: 28 checks passed, open for size against the
+       first plan and for ir (figure of 14ac41b). The size check now passes
+       (Z). ``make timing-flat`` passes (L)
+     - S, Z, L
+     - open (ir) until the top's run in S5 reports
    * - The testbench measures the latency bound and two atomics per cycle,
        sustained
      - ``+test=latency`` and ``+test=workload``; the sign-off's goals check
@@ -312,9 +355,9 @@ Risks and exit criteria
      - met
    * - Handed over: the partition's abstract and GDS, budgets, pin files, the
        top's GDS and flat timing
-     - ``make bank-handoff``, ``make top-handoff``, ``make timing-flat``;
+     - ``make handoff`` (*Hand-off folder*), which ``make signoff`` ends with;
        *Bank port budgets*; *Neversink-AMU integration*
-     - S
+     - H
      - met
    * - Figures that rest on the SRAM models marked as estimates
      - *Neversink-AMU specification*, Targets; *Neversink-AMU integration*,
@@ -369,8 +412,9 @@ Reset, supply and verification rules
      - not applicable
    * - The IR-drop limit is shared out between the levels
      - 1.5% in each level's limits; ``make measure-ir-top`` judges the sum
-       against 3%
-     - S
+       against 3%, and ``make measure-ir-feeds`` each copy fed through the
+       stacks with the top's worst cell
+     - L
      - met as an estimate
    * - The design review table
      - *Design review*
@@ -385,43 +429,52 @@ Reset, supply and verification rules
      - The sign-off's bench, gatesim (24 of 24), coverage (bank 100% of
        lines and 98.9% of branches, top 99.4% and 98.6%) and mutants (bank 30
        of 30 and 20 of 20, top 27 of 30 and 20 of 20) checks
-     - S
+       (figure of 14ac41b). The mutants check in G counted the top at 28 of
+       30, with mutants 12 and 14 surviving
+     - S, G
      - met
    * - A sustained workload that gives the activity for power
-     - ``+test=workload``; the sign-off's power check (296.7 mW at the top)
-     - S
+     - ``+test=workload``; the sign-off's power check: 66.12 mW at the bank
+       (S5), 296.7 mW at the top (figure of 14ac41b)
+     - S5, S
      - met as an estimate
    * - Equivalence and clock-domain crossings
-     - The sign-off's equiv, rtl and crossings checks; ``make ci-layout``
-       (placed bank against the RTL)
-     - S, CI
+     - The sign-off's equiv, rtl and crossings checks (figure of 14ac41b);
+       ``make ci-layout`` (placed bank against the RTL). Equivalence of the top
+       was last proved on the layout of e67c3d6, before the ECO's hold margin
+       was raised (T)
+     - S, CI, T
      - met
    * - Setup and hold in every mode at the slow and fast corners, extracted,
        5% OCV; port budgets and skew at port registers; slew, capacitance and
        fanout
      - The sign-off's slack, corners, parasitics, clocks and electrical checks
+       (figure of 14ac41b)
      - S
      - met
    * - Placement, routing, antennas, power grid
-     - The sign-off's placement, routing and grid checks. The kit has no
-       antenna rules
+     - The sign-off's placement, routing and grid checks (figure of 14ac41b).
+       The kit has no antenna rules
      - S
      - met
    * - DRC and LVS
-     - The sign-off's drc and lvs checks. The deck reads sampled windows, and
-       the memories are black boxes
+     - The sign-off's drc and lvs checks (figure of 14ac41b). The deck reads
+       sampled windows, and the memories are black boxes
      - S
      - met, partly sampled
    * - Own scripts: scan shift through every chain, and no control output
        unknown after reset in four states
-     - ``make netsim``
-     - S
+     - ``make netsim``: every chain of both levels shifts, no control output is
+       unknown after a one-cycle reset, and a cut chain and a cut reset are
+       rejected
+     - L
      - met
    * - Own scripts: flat timing across the hierarchy, and each target that the
        command does not measure
-     - ``make timing-flat``, ``timing-clock``, ``measure-bank``,
-       ``measure-top``, ``check-floorplan``, ``check-floorplan-top``
-     - S
+     - ``make timing-flat``, ``timing-clock``, ``measure-top`` on the layout
+       of 5288f0d. ``measure-bank``, ``check-floorplan`` and
+       ``check-floorplan-top`` in S
+     - L, S
      - met
    * - Every timing exception has a written reason
      - The sign-off's exceptions check
@@ -429,13 +482,14 @@ Reset, supply and verification rules
      - met
    * - An ECO asked for is a script on the frozen database with its own
        configuration
-     - No ECO has been asked for. The top's hold repair on the routed database
-       is a stage of the flow
+     - No ECO has been asked for. The top's setup and hold repair on the
+       routed database, with a hold margin of 7 ps, is a stage of the flow
      - 
      - not applicable
    * - Each miss stands in the pending list with its figure
-     - Rows ``amu_top:size`` and ``amu_top:ir``
-     - S
+     - Row ``amu_top:ir``. The size row was removed when the size check passed
+       against the corrected plan (2bad8b6)
+     - S, Z
      - met
    * - CI: lock, design, bench, mutants and coverage; the flow through
        placement of the main partition with equivalence; the early sign-off of
@@ -445,11 +499,13 @@ Reset, supply and verification rules
      - met
    * - The hand-off views GDS, LEF, Liberty, netlist, SPEF and SDC from the
        Makefile
-     - The bank: all of them (``make bank-handoff``). The top: GDS, netlist,
-       SPEF and pin file, but no LEF or Liberty, and no SDC written from the
-       routed top
-     - S
-     - partial
+     - ``make handoff`` writes both levels' GDS, LEF, Liberty at SS, TT and
+       FF, netlist, SPEF, SDC of each mode and pin file, reads every view back
+       and writes a manifest. The top's LEF leaves the notch open. The
+       read-back rejected three spoilt folders when the target was added
+       (78f937e)
+     - H
+     - met
 
 
 Gaps
@@ -457,9 +513,10 @@ Gaps
 
 These items are not covered, or only in part:
 
-- The top's sign-off is open for size and IR drop, and its size check has not
-  run against the corrected plan of 70,000 cells.
-- The drop in the top's via stacks onto the banks' M6 pins is in no analysis.
+- The top is not signed off. Its IR drop check was open at 14ac41b, with 8.05%
+  at a single node (figure of 14ac41b), which row ``amu_top:ir`` lists as a
+  fault of the check's model. The top's whole run of 5288f0d has not
+  reported.
 - No run resets a bank alone, and no run sends a bank a request in the first
   cycle after its own reset ends.
 - The bank port budgets were derived from the first-estimate floorplan and not
@@ -467,8 +524,12 @@ These items are not covered, or only in part:
 - No check measures that every bank port faces the spine at the top; the
   orientations stand in for it.
 - No check judges the notch's share of the width and height.
-- Clock-gate mutants 12 and 14 survive, because no test observes those enables.
-- ``amu_top`` has no LEF, no Liberty and no SDC written from its routed
-  database.
 - The README's table of targets does not mark the figures that rest on the SRAM
   models as estimates.
+
+The size check, the drop in the via stacks, the clock-gate enables and the
+top's LEF, Liberty and SDC are no longer gaps. The size check passes against
+the corrected plan, ``make measure-ir-feeds`` counts the stacks, the
+project's bench judges the clock gates (the sign-off's mutants check still
+counts mutants 12 and 14 as survivors), and ``make handoff`` writes the top's
+views.
