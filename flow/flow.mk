@@ -289,7 +289,8 @@ check-floorplan: $(BANK_DIR)/4_place.def
 	    echo "tests/cases/bank_misplaced.def was not rejected by its checks"; exit 1; \
 	  fi
 
-# The bad case mirrors u_bank0 north to south, which turns its pins from band A to the outline.
+# The bad cases mirror u_bank0 north to south, which turns its pins from band A to the outline,
+# and widen the notch to half the die.
 check-floorplan-top: $(TOP_DIR)/4_place.def
 	$(call check_floorplan,$<,amu_top,$(TOP_LEFS))
 	@mkdir -p $(TOP_DIR)/logs
@@ -300,6 +301,14 @@ check-floorplan-top: $(TOP_DIR)/4_place.def
 	    echo "u_bank0 mirrored: rejected, as it must be"; \
 	  else \
 	    echo "u_bank0 mirrored was not rejected by the pin check"; exit 1; \
+	  fi
+	@awk '/^DIEAREA/ && NF == 26 { $$11 = $$15 = int($$19 / 2) } { print }' $< > $(TOP_DIR)/logs/notch_wide.def
+	@$(call check_floorplan,$(TOP_DIR)/logs/notch_wide.def,amu_top,$(TOP_LEFS)) > $(TOP_DIR)/logs/check_floorplan_notch.log 2>&1; \
+	  grep "outline" $(TOP_DIR)/logs/check_floorplan_notch.log; \
+	  if grep -q "^FAIL outline" $(TOP_DIR)/logs/check_floorplan_notch.log; then \
+	    echo "notch of half the width: rejected, as it must be"; \
+	  else \
+	    echo "notch of half the width was not rejected by the outline check"; exit 1; \
 	  fi
 
 clean-layout:

@@ -322,6 +322,28 @@ class Checker:
                 faults.append(f"{name} leaves {gap / self.micron:.2f} um to the outline on its {side}")
         self.report("channels", faults, f"{len(widths)} plain channels, widest {max(widths, default=0):.2f} um")
 
+    def check_outline(self):
+        """The outline is a rectangle less its north-east corner, of the planned share of width and height."""
+        if "notch_share" not in self.settings:
+            return
+        share = float(self.setting("notch_share"))
+        x0, y0, x1, y1 = self.layout.die
+        inner = [(x, y) for x, y in self.layout.die_points if x0 < x < x1 and y0 < y < y1]
+        faults = []
+        if len(self.layout.die_points) != 6 or len(inner) != 1:
+            faults.append(f"the outline has {len(self.layout.die_points)} corners and {len(inner)} inside its box, not a rectangle less one corner")
+            self.report("outline", faults, "")
+            return
+        x, y = inner[0]
+        if (x1, y1) in self.layout.die_points:
+            faults.append("the north-east corner of the box is part of the outline")
+        across = (x1 - x) / (x1 - x0)
+        down = (y1 - y) / (y1 - y0)
+        for name, value in (("width", across), ("height", down)):
+            if abs(value - share) > 0.1 * share:
+                faults.append(f"the notch takes {value:.3f} of the {name}, not {share} within a tenth")
+        self.report("outline", faults, f"notch of {across:.3f} of the width and {down:.3f} of the height in the north-east corner")
+
     def check_pin_faces(self):
         """Every signal pin of a partition lies on an edge that faces the spine, not the outline."""
         if "plain_channels" not in self.settings or "bank_master" not in self.settings:
@@ -516,6 +538,7 @@ def main():
         checker.check_pins()
         checker.check_macros()
         checker.check_channels()
+        checker.check_outline()
         checker.check_pin_faces()
         checker.check_scan()
         checker.check_layers()
