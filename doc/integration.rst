@@ -11,21 +11,25 @@ network router stop is placed. The transfers at the ports are specified in
 feed, clock, time and test the block.
 
 Unless a table or sentence names another run, the figures below are those of
-the layout of 5288f0d, which ``make signoff`` rebuilt identically from a clean
-clone of that commit (top final DEF MD5 564ba8696a5cbb582113e24c23e3b2ff, bank
-final DEF MD5 89f20db9762a7b4cb0c6591e8746abd0). They come from the project's
-own checks run on a copy of that build: ``make timing-flat``, ``make
-timing-clock``, ``make measure-top``, ``make measure-hold`` and ``make netsim``,
-and from queries of its final DEF. The changes from the layout of 8625555 are
-described in run record *Top: scan chains, supply feed onto the banks, ECO*.
+the layout of a28b320, which 848eb30 leaves unchanged (top final DEF MD5
+f0ea7d7b9fca313656c326225e0542c8, bank final DEF MD5
+89f20db9762a7b4cb0c6591e8746abd0). They come from the project's own checks run
+at 848eb30 on a copy of the flow's build of that layout: ``make timing-flat``,
+``make timing-clock``, ``make measure-top``, ``make measure-hold``, ``make
+netsim``, ``make check-floorplan-top`` and ``make handoff``, and from queries
+of its final DEF and its flat timing session. The changes from the layout of
+8625555 to that of 5288f0d are described in run record *Top: scan chains,
+supply feed onto the banks, ECO*. The layout of a28b320 differs from that of
+5288f0d in the scan enable tree, whose nets are shared out again after the
+setup repair at placement, so that no net drives more than 48 SE pins.
 
 Figures of the top's sign-off command come from ``make signoff`` at 14ac41b
 (layout of 8625555, run record *Top: sign-off*, section "Whole make signoff
-from a clean clone") and are marked as such, because the whole run of 5288f0d
-had not reported for the top when this was written. The bank's whole run of
-5288f0d gave SIGNOFF PASS on a bank layout identical to that of 14ac41b. The
-design is not signed off. The top's IR drop check was open at 14ac41b
-(figure of 14ac41b), as Supply describes.
+from a clean clone") and are marked "(sign-off figure of 14ac41b)", because
+the whole run of 848eb30 had not reported for the top when this was written.
+The bank's whole run of 5288f0d gave SIGNOFF PASS on a bank layout identical to
+that of 14ac41b and of 848eb30. The design is not signed off. The top's IR drop
+check was open at 14ac41b (sign-off figure of 14ac41b), as Supply describes.
 
 
 Outline
@@ -69,7 +73,7 @@ edge below the hub and the trunk, and invalidations leave on the notch's west
 inner edge. The rest of the west and south edges lies along bank outlines and
 carries no pins.
 
-.. list-table:: Signal pins, from the final DEF of 5288f0d by the script of ``make top-pins``
+.. list-table:: Signal pins, from the pin file of the final DEF of a28b320, written by ``make handoff`` at 848eb30
    :header-rows: 1
    :widths: 34 16 30 20
 
@@ -143,7 +147,8 @@ scan pins of banks 2 and 3 are on the east edge beside band B, so that those
 chains do not cross the die. ``scan_en`` enters level with band B, from where the
 block's own route runs east to banks 2 and 3 and north to band A.
 
-Inside the block every bank pin lies on the bank edge that faces its band. The
+Inside the block every bank pin lies on the bank edge that faces its band, as
+``make check-floorplan-top`` checks for the 2,444 pins of the four copies. The
 east pair is the mirror image of the west pair, so its bit order along the
 port edge is reversed. None of this shows at the block's pins.
 
@@ -155,7 +160,7 @@ The supply pins are the M9 straps of ``VDD`` and ``VSS``. They run north to
 south, 1.6 um wide, in pairs 2.8 um apart (1.2 um between edges), at a pitch of
 10.8 um.
 
-.. list-table:: M9 supply straps, final DEF of 5288f0d
+.. list-table:: M9 supply straps, final DEF of a28b320
    :header-rows: 1
    :widths: 20 40 40
 
@@ -195,9 +200,9 @@ before the straps is outside the 3% and belongs to the chip's own budget.
 
 The block draws 296.7 mW at the typical corner on the sustained workload
 (sign-off power, each bank taken at the 66.12 mW of its own run), about
-424 mA on each rail at 0.7 V (figure of 14ac41b). This is an estimate,
-because 236.6 mW of it is the memories' power (59.14 mW a bank in the bank's
-own run).
+424 mA on each rail at 0.7 V (sign-off figure of 14ac41b). This is an
+estimate, because 236.6 mW of it is the memories' power (59.14 mW a bank in
+the bank's own run).
 
 Every drop figure here is an estimate, because the memories draw most of the
 power. The sign-off's own IR drop check failed at the top and is listed open as
@@ -205,9 +210,9 @@ a fault of its model (row ``amu_top:ir`` of the pending list). It draws each
 bank's whole power at one node on the bank's centre line and reads the drop at
 that node: 8.05% on ``VDD`` and 6.84% on ``VSS`` at ``u_bank2``, while the
 top's worst cell dropped 0.79% and 0.56% in the same analysis
-(figure of 14ac41b). The project's own measurements stand in for it:
+(sign-off figure of 14ac41b). The project's own measurements stand in for it:
 
-.. list-table:: Static IR drop, estimates (4 mW per data macro, 1.5 mW per buffer macro), ``make measure-top`` on the layout of 5288f0d
+.. list-table:: Static IR drop, estimates (4 mW per data macro, 1.5 mW per buffer macro), ``make measure-top`` at 848eb30 on the layout of a28b320
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -220,12 +225,12 @@ top's worst cell dropped 0.79% and 0.56% in the same analysis
      - 0.799%
      - 1.5%
    * - Top grid, the top's cells (``make measure-ir-top``)
-     - 0.639%
-     - 0.654%
+     - 0.655%
+     - 0.662%
      - 1.5%
    * - Both levels together
-     - 1.590%
-     - 1.453%
+     - 1.606%
+     - 1.462%
      - 3%
    * - Each bank copy fed through the top's via stacks as drawn
        (``make measure-ir-feeds``)
@@ -237,8 +242,8 @@ top's worst cell dropped 0.79% and 0.56% in the same analysis
      - 0.107% to 0.108%
      -
    * - The same copy with the top's worst cell
-     - at most 1.782%
-     - at most 1.583%
+     - at most 1.798%
+     - at most 1.592%
      - 3%
 
 The worst copy fed through the stacks is ``u_bank0`` (and its mirror image
@@ -258,7 +263,7 @@ pins, and each bank has its own tree inside its outline. The top's tree reaches
 each bank clock pin ahead of the spine's registers by the bank's own insertion
 delay, so the banks' registers are clocked with the spine's.
 
-.. list-table:: Clock arrival after the ``clk`` pin (ps), ``make timing-clock`` on the layout of 5288f0d
+.. list-table:: Clock arrival after the ``clk`` pin (ps), ``make timing-clock`` at 848eb30 on the layout of a28b320
    :header-rows: 1
    :widths: 34 22 10 22 12
 
@@ -268,24 +273,24 @@ delay, so the banks' registers are clocked with the spine's.
      - FF: earliest, mean, latest
      - FF skew
    * - Spine registers (25,313)
-     - 368.7, 392.9, 418.3
-     - 49.7
-     - 217.1, 233.2, 256.2
-     - 39.1
+     - 370.2, 393.5, 424.2
+     - 54.0
+     - 217.1, 233.4, 260.7
+     - 43.6
    * - Bank clock pins ``u_bank0`` to ``u_bank3``
-     - 227.1, 227.1, 223.4, 222.9
+     - 227.9, 228.0, 223.8, 223.3
      -
-     - 140.4, 140.5, 142.4, 142.0
+     - 141.0, 141.0, 142.7, 142.2
      -
    * - Registers of each bank (2,229 a bank)
-     - means 385.0, 385.1, 380.5, 379.9
+     - means 385.9, 386.0, 380.9, 380.4
      - 12.3
-     - means 230.8, 230.8, 233.4, 232.9
+     - means 231.3, 231.4, 233.6, 233.1
      - 15.2
    * - Memory clock pins of each bank (22 a bank), estimate
-     - means 380.7, 380.8, 376.1, 375.6
+     - means 381.6, 381.6, 376.6, 376.0
      - 11.2
-     - means 231.0, 231.1, 233.6, 233.1
+     - means 231.6, 231.6, 233.8, 233.3
      - 12.3 to 12.4
    * - The bank alone, registers after its own ``clk`` pin
      - 171.2, 177.3, 183.5
@@ -294,17 +299,17 @@ delay, so the banks' registers are clocked with the spine's.
      - 15.2
 
 Skew is the latest less the earliest arrival with the late derate. With the
-early derate the earliest spine register is clocked at 314.0 ps at SS. The
+early derate the earliest spine register is clocked at 315.4 ps at SS. The
 sign-off's clock check found the registers on port paths within 37.6 ps of
 their mean arrival of 391.8 ps at SS (limit 52.1 ps, 5% of the period), and
 within 32.7 ps of 235.6 ps at FF, and the largest clock slew at a register was
-51.9 ps at TT against a limit of 60 ps (figure of 14ac41b).
+51.9 ps at TT against a limit of 60 ps (sign-off figure of 14ac41b).
 
 The chip's tree ends at the ``clk`` pin. The port budgets below count from the
 mean arrival at the block's registers, so the chip must clock the pin early by
 that mean insertion against its own registers that face the block, or each
-budget loses the difference. The spine's registers have a mean of 392.9 ps at
-SS and 233.2 ps at FF in ``make timing-clock``.
+budget loses the difference. The spine's registers have a mean of 393.5 ps at
+SS and 233.4 ps at FF in ``make timing-clock``.
 
 
 Port timing
@@ -343,13 +348,13 @@ The sign-off timed the block with the banks' timing views and passed every
 mode at SS, TT and FF: worst setup +15.8 ps at SS (``rsp_ready`` into the side
 buffer's use count), worst output setup +90.6 ps, worst hold +5.0 ps at FF on a
 scan hop inside the spine, and worst output hold +47.2 ps at FF
-(figure of 14ac41b). Flat timing with both levels' parasitics (``make
-timing-flat``) ends at +20.4 ps of setup at SS and +9.9 ps of hold at FF, both
-inside the spine, and gives the slack by port group below. The tightest port path runs from
-``rsp_ready`` into the side buffer's use count (``u_side.used[3]``) and keeps
-+26.6 ps at SS. The request inputs keep +52.2 ps.
+(sign-off figure of 14ac41b). Flat timing with both levels' parasitics (``make
+timing-flat``) ends at +22.9 ps of setup at SS, on the port path from
+``rsp_ready`` into the side buffer's use count (``u_side.used[2]``), and at
++7.5 ps of hold at FF, on a scan hop inside the spine. The slack by port group
+is given below. The request inputs keep +32.2 ps of setup at SS.
 
-.. list-table:: Slack by port group (ps), a query of the flat session of ``make timing-flat`` on the layout of 5288f0d, grouped by port
+.. list-table:: Slack by port group (ps), a query of the flat session of ``make timing-flat`` at 848eb30 on the layout of a28b320, grouped by port
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -359,44 +364,44 @@ inside the spine, and gives the slack by port group below. The tightest port pat
      - Hold, FF
    * - ``req_*`` inputs
      - 420
-     - +52.2
-     - +24.0
+     - +32.2
+     - +21.6
    * - ``rsp_ready``
      - 420
-     - +26.6
-     - +59.7
+     - +22.9
+     - +60.2
    * - ``inv_ready``
      - 420
-     - +89.1
-     - +53.9
+     - +96.5
+     - +53.6
    * - ``rst_n``
      - 420
-     - +71.3
-     - +58.9
+     - +68.1
+     - +41.2
    * - ``scan_en``
      - 420
-     - +57.9
-     - +64.9
+     - +61.9
+     - +63.2
    * - ``scan_in``
      - 420
-     - +168.4
-     - +28.9
+     - +169.1
+     - +24.2
    * - ``req_ready``
      - 520
-     - +133.1
-     - +106.4
+     - +99.2
+     - +113.7
    * - ``rsp_*`` outputs
      - 520
-     - +34.3
-     - +26.1
+     - +47.3
+     - +32.5
    * - ``inv_*`` outputs
      - 470
-     - +188.8
-     - +77.6
+     - +177.7
+     - +69.5
    * - ``scan_out``
      - 520
-     - +89.4
-     - +35.5
+     - +81.0
+     - +34.5
 
 None of these port paths passes through a memory, so none rests on the SRAM
 models.
@@ -448,9 +453,10 @@ cycles after R, while ``rsp_valid`` is low. The testbench run ``+test=reset``
 pulses ``rst_n`` for one cycle in mid-traffic and for six cycles with the hold
 and side buffers in use, and takes a waiting beat at the first edge at which
 ``req_ready`` is high each time (``make bench`` at 7b2267e, and the sign-off's
-bench and gate-level checks at 14ac41b) (figure of 14ac41b). ``make netsim``
-resets the routed netlist of 5288f0d for one cycle from an unknown state: no
-control output is unknown afterwards, and ``req_ready`` rises at H + 20.
+bench and gate-level checks at 14ac41b) (sign-off figure of 14ac41b). ``make
+netsim`` at 848eb30 resets the routed netlist of a28b320 for one cycle from an
+unknown state: no control output is unknown afterwards, and ``req_ready`` rises
+at H + 20.
 
 
 Scan
@@ -472,7 +478,7 @@ build, one row a flop with its chain, position and polarity. The hand-off
 folder does not contain it, so a chip that generates its own patterns must
 take it from the build or trace it in the netlist.
 
-.. list-table:: Scan chains, ``make netsim`` on the routed netlists of 5288f0d
+.. list-table:: Scan chains, ``make netsim`` at 848eb30 on the routed netlists of a28b320
    :header-rows: 1
    :widths: 32 26 22 20
 
@@ -539,9 +545,20 @@ are described in *Hand-off folder*.
        included, and for flat timing its parasitics are read once for each
        instance path ``u_bank0`` to ``u_bank3``
 
-The top's LEF, Liberty and SDC have been written since 78f937e. The figures of
-this document were not taken from a hand-off folder, and the folder of the
-whole run of 5288f0d had not been reported when they were taken.
+The folder does not contain the scan chain order, ``scan_chains_cts.tsv`` of the
+top's build and ``scan_chains.tsv`` of the bank's, so a chip that generates its
+own patterns must take the order from the build, as Scan describes.
+
+The top's LEF, Liberty and SDC have been written since 78f937e. ``make
+handoff`` at 848eb30 wrote the folder from the layout of a28b320: 25 files and
+the manifest. The views were read back in two fresh sessions, 10 for the bank
+and 12 for the top with the bank's LEF and Liberty (the top's netlist with
+109,825 instances, the four banks among them, and 2,459 ports), and both GDS
+files loaded, with ``amu_bank`` placed four times in the top's. The three
+spoilt folders, a truncated bank Liberty file, a missing top SPEF and a
+truncated bank GDS, were rejected. The figures of this document come from the
+same build, and the folder of the whole run of 848eb30 had not been reported
+when they were taken.
 
 
 Obligations outside the block
@@ -580,10 +597,11 @@ sign-off size check passes against that plan, with 68,277 cells at the top and
 13,891 at the bank, buffers and ties aside (``signoff run --only size`` at
 2bad8b6).
 
-On the layout of 5288f0d the routed top has 111,740 cells outside the banks,
-with 17,837 um2 of cell area, and each bank 18,268 (the final stage's metrics).
-Hold buffers are 24,916 of the top's cells, 20,087 of them on scan hops between
-flops on different leaf nets of the clock tree (``make measure-hold``).
+On the layout of a28b320 the routed top has 109,821 cells outside the banks,
+with 17,727 um2 of cell area, and each bank 18,268 (the final stage's metrics).
+Hold buffers are 24,466 of the top's cells, 20,002 of them on scan hops between
+flops on different leaf nets of the clock tree (``make measure-hold`` at
+848eb30).
 
 
 Not judged
@@ -599,12 +617,14 @@ The following are outside every check that was run:
 - Most of the die in DRC. The deck reads a sample of 10 um windows: 305 of the
   top's 1,521 a draw, in nine draws (the sign-off's own and seeds 1 to 8), and
   36 of the bank's 170, in five draws (its own and seeds 1 to 4), on the
-  layout of 8625555 as run record *Top: sign-off* gives (figure of 14ac41b).
+  layout of 8625555 as run record *Top: sign-off* gives (sign-off figure of
+  14ac41b).
   Draws can overlap, and one marker pair inside a bank was found by a
   top draw after the bank's own had missed it.
-- The sign-off checks of the top on the layout of 5288f0d, until its whole run
-  reports. Equivalence was last proved on the top of e67c3d6, before the ECO's
-  hold margin was raised to 7 ps.
+- The sign-off checks of the top on the layout of a28b320, other than
+  equivalence, until the whole run of 848eb30 reports. ``signoff run --only
+  equiv`` passed on that layout when a28b320 was made (6 of 6 items, with
+  ``scan_en`` at 0).
 - Antennas, because the kit has no antenna rules.
 - Slow and fast parasitics apart: ASAP7 has one set of RC rules, which serves
   both corners.

@@ -16,20 +16,24 @@ it last ran. Items that no run covers are collected under Gaps.
    * - Run
      - What ran
    * - L
-     - The project's own checks on a copy of the build of 5288f0d, whose layout
-       ``make signoff`` rebuilt identically from a clean clone of that commit
-       (top final DEF MD5 564ba8696a5cbb582113e24c23e3b2ff): ``make
-       timing-flat``, ``timing-clock``, ``measure-top`` (with
-       ``measure-ir-bank`` and ``measure-ir-feeds``), ``measure-hold`` and
-       ``netsim``, every one passed
+     - The project's own checks at 848eb30 on a copy of the flow's build of the
+       layout of a28b320, which 848eb30 leaves unchanged (top final DEF MD5
+       f0ea7d7b9fca313656c326225e0542c8): ``make timing-flat``,
+       ``timing-clock``, ``measure-top`` (with ``measure-ir-bank`` and
+       ``measure-ir-feeds``), ``measure-hold``, ``netsim``,
+       ``check-floorplan-top`` and ``handoff``, every one passed. The whole
+       ``make signoff`` of 848eb30 had not reported when this table was written
    * - P
      - Queries of the build of L made for this document, not make targets: the
-       pin list written from the final DEF by the script of ``make top-pins``,
-       and the flat session of ``make timing-flat`` grouped by port
+       pin file that ``make handoff`` wrote from the final DEF, and the flat
+       session of ``make timing-flat`` grouped by port
+   * - E
+     - ``signoff run --only equiv`` on the top of a28b320, the layout of L:
+       PASS, 6 of 6 items, with ``scan_en`` at 0
    * - S5
      - ``make signoff`` from a clean clone of 5288f0d. ``amu_bank`` SIGNOFF PASS
-       (29 passed, setup +38.6 ps, hold +7.4 ps, 66.12 mW). The top's run had
-       not reported when this table was written
+       (29 passed, setup +38.6 ps, hold +7.4 ps, 66.12 mW) on the bank layout
+       of 14ac41b, which 848eb30 keeps. The top's run gave no verdict
    * - S
      - ``make signoff`` from a clean clone of 14ac41b: both levels rebuilt to
        GDS (the layout of 8625555), the sign-off of each, then the project's
@@ -180,8 +184,10 @@ Rates, size and clocking
    * - 5: full scan
      - ``make netsim``: shift through the bank's 4 chains and the top's 32
        (16 spine chains of 1,583 and 1,582 flops, 16 bank chains), and a cut
-       chain rejected. ``make check-floorplan`` and ``check-floorplan-top``
-       (chains), with sixteen spine chains at placement in T
+       chain rejected. ``make check-floorplan`` (chains, in S) and
+       ``check-floorplan-top`` (sixteen spine chains at placement, mean hop
+       1.85 um, and every SE net at 48 loads or fewer, in L). The move from
+       four spine chains to sixteen is recorded in T
      - L, S, T
      - met
    * - 5: clock gating
@@ -210,25 +216,27 @@ Floorplan and targets
    * - 6: a rectangle less its north-east corner, about a third of the width
        by a third of the height
      - The top's floorplan stage (notch 128.088 x 129.860 um of 384.642 x
-       389.340 um). No check judges the notch's share; the die-area goal added
-       at 7b2267e has not run
-     - S, Q
-     - partial
+       389.340 um). ``make check-floorplan-top`` holds the notch to a third of
+       the width and the height within a tenth (0.333 and 0.334), and rejects
+       a notch of half the width (c534467)
+     - L
+     - met
    * - 6: requests on the west edge, responses on the south edge,
        invalidations on the notch's inner edges
-     - ``make check-floorplan-top``, pin sides (2,435 pins in S, four spine
-       chains). The pin list of 5288f0d puts all 2,459 signal pins on their
-       edges, the 64 scan pins included
-     - S, P
+     - ``make check-floorplan-top``, pin sides: 2,459 pins on their edges and
+       layers, the 64 scan pins included, on the placed top of L (2,435 pins
+       in S, with four spine chains). The pin file of L puts the same pins on
+       the same edges in the final DEF
+     - L, S, P
      - met
    * - 6: four banks, two mirrored pairs of one partition about the spine
      - ``make check-floorplan-top``, macro orientation (R0, MX, MY, R180); the
-       top's LVS traced to the banks' pins
-     - S
+       top's LVS traced to the banks' pins (sign-off figure of 14ac41b)
+     - L, S
      - met
    * - 7: setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
      - The sign-off's slack check, every mode: bank +38.6 ps and +7.4 ps (S5),
-       top +15.8 ps and +5.0 ps (figure of 14ac41b)
+       top +15.8 ps and +5.0 ps (sign-off figure of 14ac41b)
      - S5, S
      - met as an estimate at the macro pins
    * - 7: clock uncertainty 30 ps for setup and 8 ps for hold
@@ -253,24 +261,24 @@ Floorplan and targets
      - met
    * - 7: partitions on M1 to M6, the top to M7 and over partitions on M7 only,
        M8 and M9 for power
-     - The sign-off's routing check at both levels (figure of 14ac41b);
+     - The sign-off's routing check at both levels (sign-off figure of 14ac41b);
        ``make measure-layers-bank`` and ``measure-layers-top`` (0 um off M7
        over the banks, supply pins on M9 only)
      - S, L
      - met
    * - 7: SLVT at most 25% of the cells at each level
      - ``make measure-slvt-bank`` and ``measure-slvt-top``: 0 of 18,268 and 0 of
-       111,740
+       109,821
      - S, L
      - met
    * - 7: static IR drop within 3% per rail, at 4 mW per data macro and 1.5 mW
        per buffer macro
-     - ``make measure-ir-bank`` and ``measure-ir-top``: 1.590% and 1.453%
+     - ``make measure-ir-bank`` and ``measure-ir-top``: 1.606% and 1.462%
        together. ``make measure-ir-feeds``: each copy fed through 270 to 288
        via stacks a supply as drawn, 0.929% to 1.143% (the stacks 0.107% to
-       0.141%), at most 1.782% with the top's worst cell. The sign-off's ir
+       0.141%), at most 1.798% with the top's worst cell. The sign-off's ir
        check at the top read 8.05% at a single node, listed as a fault of its
-       model (figure of 14ac41b)
+       model (sign-off figure of 14ac41b)
      - L, S
      - met as an estimate in the project's measurements. Open in the sign-off
        (``amu_top:ir``)
@@ -295,19 +303,20 @@ Floorplan and targets
      - S, S5 (SIGNOFF PASS)
      - met
    * - 8: flat timing with parasitics across both levels closes at both corners
-     - ``make timing-flat``: SS +20.4 ps setup and +32.7 ps hold, FF +211.4 ps
-       and +9.9 ps. Across the bank edges at SS at least +63.0 ps. By port
-       group at least +26.6 ps of setup at SS and +24.0 ps of hold at FF
+     - ``make timing-flat``: SS +22.9 ps setup and +30.7 ps hold, FF +258.1 ps
+       and +7.5 ps. Across the bank edges at SS at least +68.9 ps of setup. By
+       port group at least +22.9 ps of setup at SS and +21.6 ps of hold at FF
      - L, P
      - met
    * - 8: every partition port faces the spine in all four instances
      - ``make check-floorplan``: all 611 bank pins on the bank's south edge.
-       ``make check-floorplan-top``: the four orientations. No check measures
-       the facing edge at the top. The query found the 611 pins of ``u_bank0``
-       and ``u_bank1`` on their edges facing band A, and those of ``u_bank2``
-       and ``u_bank3`` facing band B
-     - S, Q
-     - met, checked through the orientations only
+       ``make check-floorplan-top``: the four orientations, and the edge of
+       each bank pin in each copy, found from the bank's LEF and the copy's
+       orientation. 2,444 pins in 4 copies face the spine. With ``u_bank0``
+       mirrored north to south its 611 pins face the outline, and the check
+       rejects that case
+     - L, S
+     - met
 
 
 Risks and exit criteria
@@ -323,8 +332,8 @@ Risks and exit criteria
      - Status
    * - The far bank's buses bend round the router stop within the latency bound
      - One trunk register each way for banks 2 and 3; ``+test=latency`` (12
-       cycles at banks 2 and 3); the routed top of 5288f0d with 0 router
-       violations
+       cycles at banks 2 and 3); the routed top of a28b320 with 0 router
+       violations (the final stage's metrics)
      - S, B, L
      - met
    * - The forwarding loop is fixed at one cycle
@@ -334,8 +343,8 @@ Risks and exit criteria
      - met
    * - Mirroring reverses the pin order in half the instances
      - The spine's pin assignment follows it; the top's LVS traced to every
-       bank pin (figure of 14ac41b); flat timing with the bank's netlist at
-       each instance path
+       bank pin (sign-off figure of 14ac41b); flat timing with the bank's
+       netlist at each instance path
      - S, L
      - met
    * - The partition signs off once against its budgets
@@ -344,10 +353,10 @@ Risks and exit criteria
      - met
    * - The assembled top passes flat sign-off
      - The top's whole sign-off: 28 checks passed, open for size against the
-       first plan and for ir (figure of 14ac41b). The size check now passes
-       (Z). ``make timing-flat`` passes (L)
+       first plan and for ir (sign-off figure of 14ac41b). The size check now
+       passes (Z). ``make timing-flat`` passes (L)
      - S, Z, L
-     - open (ir) until the top's run in S5 reports
+     - open (ir) until the top's whole run of 848eb30 reports
    * - The testbench measures the latency bound and two atomics per cycle,
        sustained
      - ``+test=latency`` and ``+test=workload``; the sign-off's goals check
@@ -357,14 +366,13 @@ Risks and exit criteria
        top's GDS and flat timing
      - ``make handoff`` (*Hand-off folder*), which ``make signoff`` ends with;
        *Bank port budgets*; *Neversink-AMU integration*
-     - H
+     - H, L
      - met
    * - Figures that rest on the SRAM models marked as estimates
      - *Neversink-AMU specification*, Targets; *Neversink-AMU integration*,
-       Estimates. The README's table of targets does not mark its drop and
-       power figures
+       Estimates; the README's table of targets
      - 
-     - partial
+     - met
 
 
 Reset, supply and verification rules
@@ -388,24 +396,26 @@ Reset, supply and verification rules
        ``inv_valid`` stay low in reset and that ``req_ready`` rises only after
        the stretch; ``make netsim`` on the routed netlist (``req_ready`` at
        H + 20)
-     - S, B
+     - S, B, L
      - met
    * - Each reset alone, in mid-traffic
      - ``+test=reset``: a one-cycle ``rst_n`` pulse 250 cycles into traffic on
        all four lanes, with ``inv_ready`` high half the time, and a six-cycle
        reset with the hold and side buffers in use. ``+test=random`` may reset
        for one to four cycles at a random time (four cycles with its default
-       seed). The banks' resets come only from the spine's pipeline, and no run
-       resets a bank alone
+       seed). The design has one clock domain and one reset, ``rst_n``. The
+       banks' resets are stages of its pipeline, so a bank is never reset
+       alone
      - S (bench and gatesim), B
-     - met for ``rst_n``; a bank's reset alone not covered
+     - met
    * - An access in the first cycle after each reset ends
      - ``+test=reset`` takes a waiting beat at the first edge at which
-       ``req_ready`` is high (H + 21), after both resets. A bank gets its first
-       request several cycles after its own reset ends, and no run sends one
-       in its first cycle
+       ``req_ready`` is high (H + 21), after both resets. A bank leaves reset
+       two or three cycles after ``rst_n`` rises and the spine takes no request
+       until 16 cycles after, so a bank's ports see no access in their first
+       cycle out of reset by construction
      - S, B
-     - met at the top's port; at a bank's port not covered
+     - met
    * - A port on a divided clock gets that clock or its phase
      - No divided clock
      - 
@@ -429,37 +439,36 @@ Reset, supply and verification rules
      - The sign-off's bench, gatesim (24 of 24), coverage (bank 100% of
        lines and 98.9% of branches, top 99.4% and 98.6%) and mutants (bank 30
        of 30 and 20 of 20, top 27 of 30 and 20 of 20) checks
-       (figure of 14ac41b). The mutants check in G counted the top at 28 of
-       30, with mutants 12 and 14 surviving
+       (sign-off figure of 14ac41b). The mutants check in G counted the top at
+       28 of 30, with mutants 12 and 14 surviving
      - S, G
      - met
    * - A sustained workload that gives the activity for power
      - ``+test=workload``; the sign-off's power check: 66.12 mW at the bank
-       (S5), 296.7 mW at the top (figure of 14ac41b)
+       (S5), 296.7 mW at the top (sign-off figure of 14ac41b)
      - S5, S
      - met as an estimate
    * - Equivalence and clock-domain crossings
-     - The sign-off's equiv, rtl and crossings checks (figure of 14ac41b);
-       ``make ci-layout`` (placed bank against the RTL). Equivalence of the top
-       was last proved on the layout of e67c3d6, before the ECO's hold margin
-       was raised (T)
-     - S, CI, T
+     - The sign-off's equiv, rtl and crossings checks (sign-off figure of
+       14ac41b); ``make ci-layout`` (placed bank against the RTL). ``signoff run
+       --only equiv`` proved the top of a28b320 equal to the RTL (E)
+     - S, CI, E
      - met
    * - Setup and hold in every mode at the slow and fast corners, extracted,
        5% OCV; port budgets and skew at port registers; slew, capacitance and
        fanout
      - The sign-off's slack, corners, parasitics, clocks and electrical checks
-       (figure of 14ac41b)
+       (sign-off figure of 14ac41b)
      - S
      - met
    * - Placement, routing, antennas, power grid
-     - The sign-off's placement, routing and grid checks (figure of 14ac41b).
-       The kit has no antenna rules
+     - The sign-off's placement, routing and grid checks (sign-off figure of
+       14ac41b). The kit has no antenna rules
      - S
      - met
    * - DRC and LVS
-     - The sign-off's drc and lvs checks (figure of 14ac41b). The deck reads
-       sampled windows, and the memories are black boxes
+     - The sign-off's drc and lvs checks (sign-off figure of 14ac41b). The deck
+       reads sampled windows, and the memories are black boxes
      - S
      - met, partly sampled
    * - Own scripts: scan shift through every chain, and no control output
@@ -471,9 +480,9 @@ Reset, supply and verification rules
      - met
    * - Own scripts: flat timing across the hierarchy, and each target that the
        command does not measure
-     - ``make timing-flat``, ``timing-clock``, ``measure-top`` on the layout
-       of 5288f0d. ``measure-bank``, ``check-floorplan`` and
-       ``check-floorplan-top`` in S
+     - ``make timing-flat``, ``timing-clock``, ``measure-top`` and
+       ``check-floorplan-top`` at 848eb30 on the layout of a28b320.
+       ``measure-bank`` and ``check-floorplan`` in S
      - L, S
      - met
    * - Every timing exception has a written reason
@@ -503,8 +512,9 @@ Reset, supply and verification rules
        FF, netlist, SPEF, SDC of each mode and pin file, reads every view back
        and writes a manifest. The top's LEF leaves the notch open. The
        read-back rejected three spoilt folders when the target was added
-       (78f937e)
-     - H
+       (78f937e) and again at 848eb30, where every view of the folder was read
+       back
+     - H, L
      - met
 
 
@@ -514,22 +524,17 @@ Gaps
 These items are not covered, or only in part:
 
 - The top is not signed off. Its IR drop check was open at 14ac41b, with 8.05%
-  at a single node (figure of 14ac41b), which row ``amu_top:ir`` lists as a
-  fault of the check's model. The top's whole run of 5288f0d has not
-  reported.
-- No run resets a bank alone, and no run sends a bank a request in the first
-  cycle after its own reset ends.
+  at a single node (sign-off figure of 14ac41b), which row ``amu_top:ir`` lists
+  as a fault of the check's model. The top's whole run of 848eb30 (layout of
+  a28b320) has not reported.
 - The bank port budgets were derived from the first-estimate floorplan and not
-  again from the placed top.
-- No check measures that every bank port faces the spine at the top; the
-  orientations stand in for it.
-- No check judges the notch's share of the width and height.
-- The README's table of targets does not mark the figures that rest on the SRAM
-  models as estimates.
+  again from the placed top (row ``bank_budgets`` of the pending list).
 
-The size check, the drop in the via stacks, the clock-gate enables and the
-top's LEF, Liberty and SDC are no longer gaps. The size check passes against
-the corrected plan, ``make measure-ir-feeds`` counts the stacks, the
-project's bench judges the clock gates (the sign-off's mutants check still
-counts mutants 12 and 14 as survivors), and ``make handoff`` writes the top's
-views.
+The size check, the drop in the via stacks, the clock-gate enables, the top's
+LEF, Liberty and SDC, the facing of the bank ports and the notch's share are
+no longer gaps. The
+size check passes against the corrected plan, ``make measure-ir-feeds`` counts
+the stacks, the project's bench judges the clock gates (the sign-off's mutants
+check still counts mutants 12 and 14 as survivors), ``make handoff`` writes the
+top's views, and ``make check-floorplan-top`` finds the edge of every bank pin
+in all four copies and rejects ``u_bank0`` mirrored.
