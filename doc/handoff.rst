@@ -31,6 +31,9 @@ line.
      - Port budgets, the constraints that the bank closes against
    * - ``amu_bank/amu_bank.pins.tsv``
      - One row a pin with its layer, position and edge
+   * - ``amu_bank/amu_bank.scan_chains.tsv``
+     - Each scan flop with its chain, its position from the scan input and
+       whether it holds the complement of the bit shifted in
    * - ``amu_top/amu_top.gds``
      - Layout of the routed top with the four banks merged in
    * - ``amu_top/amu_top.lef``
@@ -46,6 +49,9 @@ line.
      - Constraints of each mode as written from the routed top
    * - ``amu_top/amu_top.pins.tsv``
      - One row a pin with its layer, position and edge
+   * - ``amu_top/amu_top.scan_chains.tsv``
+     - The spine's chains in the order written after the clock tree, in the
+       same form as the bank's
    * - ``timing/flat_slow.rpt``, ``flat_fast.rpt``
      - Flat timing at SS and FF with both levels' parasitics
    * - ``readback.log``

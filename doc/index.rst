@@ -19,5 +19,7 @@ releases by source and sends named L1 invalidations. It is built in ASAP7 at
 - `Protocol models <models.html>`_ describes the model checking of the
   ordering protocol, its results and what the models leave out.
 - `Neversink-AMU integration <integration.html>`_ is for the chip team.
+- `Hand-off folder <handoff.html>`_ lists the views that ``make handoff``
+  builds and how they are read back.
 - `Requirements trace <requirements.html>`_ names the test, check or run that
   covers each item of the requirements, and lists the gaps.

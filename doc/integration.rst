@@ -545,9 +545,9 @@ are described in *Hand-off folder*.
        included, and for flat timing its parasitics are read once for each
        instance path ``u_bank0`` to ``u_bank3``
 
-The folder does not contain the scan chain order, ``scan_chains_cts.tsv`` of the
-top's build and ``scan_chains.tsv`` of the bank's, so a chip that generates its
-own patterns must take the order from the build, as Scan describes.
+The folder also holds the scan chain order of both levels
+(``amu_top.scan_chains.tsv`` and ``amu_bank.scan_chains.tsv``). The folder that
+``make signoff`` wrote at 848eb30 did not yet hold them.
 
 The top's LEF, Liberty and SDC have been written since 78f937e. ``make
 handoff`` at 848eb30 wrote the folder from the layout of a28b320: 25 files and

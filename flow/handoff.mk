@@ -55,6 +55,7 @@ $(eval $(call view,amu_bank/amu_bank.spef,$(BANK_HANDOFF)/amu_bank.spef,bank-spe
 $(foreach mode,func shift,$(eval $(call view,amu_bank/amu_bank.$(mode).sdc,$(BANK_HANDOFF)/amu_bank.$(mode).sdc,bank-sdc)))
 $(foreach mode,func shift,$(eval $(call view,amu_bank/budgets/amu_bank.$(mode).sdc,constraints/amu_bank.$(mode).sdc,checkout)))
 $(eval $(call view,amu_bank/amu_bank.pins.tsv,$(BANK_HANDOFF)/amu_bank.pins.tsv,bank-pins))
+$(eval $(call view,amu_bank/amu_bank.scan_chains.tsv,$(BANK_DIR)/scan_chains.tsv,bank-place))
 
 $(eval $(call view,amu_top/amu_top.gds,$(TOP_DIR)/final.gds,top-gds))
 $(eval $(call view,amu_top/amu_top.lef,$(TOP_HANDOFF)/amu_top.lef,top-lef))
@@ -63,6 +64,7 @@ $(eval $(call view,amu_top/amu_top.v,$(TOP_DIR)/final.v,top-final))
 $(eval $(call view,amu_top/amu_top.spef,$(TOP_HANDOFF)/amu_top.spef,top-final))
 $(foreach mode,func shift,$(eval $(call view,amu_top/amu_top.$(mode).sdc,$(TOP_HANDOFF)/amu_top.$(mode).sdc,top-sdc)))
 $(eval $(call view,amu_top/amu_top.pins.tsv,$(TOP_DIR)/amu_top.pins.tsv,top-pins))
+$(eval $(call view,amu_top/amu_top.scan_chains.tsv,$(TOP_DIR)/scan_chains_cts.tsv,top-cts))
 
 # flat timing, the summary and the worst paths of each group
 $(HANDOFF)/timing/flat_%.rpt: $(TIMING_DIR)/flat_%.metrics
