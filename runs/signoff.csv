@@ -15,15 +15,15 @@ amu_bank,timed_endpoints,13705
 amu_bank,wire_length_um,144244
 amu_top,bench_atomics_per_kcycle,2000
 amu_top,bench_latency_cycles,12
-amu_top,cell_area_um2,17948.7
+amu_top,cell_area_um2,17727
 amu_top,core_area_um2,148089
 amu_top,die_area_um2,149757
 amu_top,excepted_endpoints,0
 amu_top,exceptions,1
-amu_top,hold_slack_ns,0.005002
+amu_top,hold_slack_ns,0.008979
 amu_top,period_ns,1.04167
-amu_top,power_mw,296.717
-amu_top,setup_slack_ns,0.015837
-amu_top,synth_cells,67477
+amu_top,power_mw,296.67
+amu_top,setup_slack_ns,0.01599
+amu_top,synth_cells,68277
 amu_top,timed_endpoints,131629
-amu_top,wire_length_um,1.44318e+06
+amu_top,wire_length_um,1.441e+06
