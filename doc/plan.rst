@@ -899,7 +899,8 @@ the top after its first global placement, each chain in a strip of the spine
 from west to east, north through the west half of its strip and back south
 through the east half. Once the clock tree is built, each chain is ordered again
 within tiles of 3 um along its path, and within a tile the flops of one leaf
-net of the tree follow one another. A hop between flops of one leaf net needs
+net of the tree follow one another. The first and the last flop of each chain
+keep their places, so the paths from and to the scan ports stay as stitched. A hop between flops of one leaf net needs
 no hold buffer, and one between two leaf nets needs buffers for the skew
 between them. The top passes each bank's chains through to its own pins.
 
