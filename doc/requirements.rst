@@ -277,8 +277,9 @@ Floorplan and targets
        together. ``make measure-ir-feeds``: each copy fed through 270 to 288
        via stacks a supply as drawn, 0.929% to 1.143% (the stacks 0.107% to
        0.141%), at most 1.798% with the top's worst cell. The sign-off's ir
-       check at the top read 8.05% at a single node, listed as a fault of its
-       model (sign-off figure of 14ac41b)
+       check at the top read 2.9996% (VDD) and 3.3386% (VSS) at each bank's
+       single current node, listed as a fault of its model (sign-off 1.6d,
+       layout of a28b320)
      - L, S
      - met as an estimate in the project's measurements. Open in the sign-off
        (``amu_top:ir``)
