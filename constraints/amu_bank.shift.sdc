@@ -25,12 +25,12 @@ set outside [at_mean_arrival clk]
 
 # request lane, response credit and reset from the band registers
 set from_band [get_ports -filter "direction == input" {breq_* brsp_credit rst_n}]
-set_input_delay {*}$outside -max 250 $from_band
+set_input_delay {*}$outside -max 270 $from_band
 set_input_delay {*}$outside -min 0 $from_band
 
 # response lane and request credit to the band registers
 set to_band [get_ports -filter "direction == output" {brsp_* breq_credit}]
-set_output_delay {*}$outside -max 210 $to_band
+set_output_delay {*}$outside -max 230 $to_band
 set_output_delay {*}$outside -min -40 $to_band
 
 # scan from and to the top's pins

@@ -31,23 +31,23 @@ reason = "the layout flow swaps in scan flops and stitches the chains; the RTL t
 # port budgets from the top floorplan, as derived in "Bank port budgets"
 [[timing.port]]
 name = "breq_*"
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.270]
 
 [[timing.port]]
 name = "brsp_credit"
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.270]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.270]
 
 [[timing.port]]
 name = "brsp_*"
-output_ns = [-0.040, 0.210]
+output_ns = [-0.040, 0.230]
 
 [[timing.port]]
 name = "breq_credit"
-output_ns = [-0.040, 0.210]
+output_ns = [-0.040, 0.230]
 
 [[timing.port]]
 name = "scan_*"
