@@ -154,7 +154,7 @@ measure-ir-fed:
 	  $(FEED_DIR)/$(FEED_INSTANCE)/ir_drop.tsv signoff/amu_bank.limits.toml || failed=1; \
 	exit $$failed
 
-# Every VSS stack onto u_bank2 keeps one cut of each array, which the copy must fail on.
+# Every via of the VSS stacks onto u_bank2 keeps one single cut, which the copy must fail on.
 THIN_INSTANCE := u_bank2
 THIN_DIR := $(MEASURE_CASE_OUT)/top_thin_stacks
 

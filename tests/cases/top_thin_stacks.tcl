@@ -23,7 +23,8 @@ foreach swire [$net getSWires] {
   }
 }
 
-# Each via of each stack keeps only its first cut.
+# Each via of each stack keeps only its first cut, and a bar cut is cut back to
+# a square of its width, so that it counts as a single cut.
 set thinned 0
 foreach placement $placed {
   lassign $placement sbox via x y
@@ -38,6 +39,10 @@ foreach placement $placed {
       if {[$layer getType] eq "CUT"} {
         if {$kept} continue
         set kept 1
+        set side [expr {min([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        odb::dbBox_create $thin $layer [$shape xMin] [$shape yMin] \
+          [expr {[$shape xMin] + $side}] [expr {[$shape yMin] + $side}]
+        continue
       }
       odb::dbBox_create $thin $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
     }
@@ -51,5 +56,5 @@ foreach placement $placed {
 if {$thinned == 0} {
   error "$::env(THIN_INSTANCE): no stack of $::env(THIN_NET) to thin"
 }
-puts "$::env(THIN_INSTANCE) $::env(THIN_NET): $thinned vias in [dict size $landings] stacks keep one cut each"
+puts "$::env(THIN_INSTANCE) $::env(THIN_NET): $thinned vias in [dict size $landings] stacks keep one single cut each"
 write_db $::env(CASE_ODB)
