@@ -66,11 +66,13 @@ takes 63 ps, and longer or shorter stages are slower per millimetre.
 Wire lengths
 ============
 
-The lengths follow the first-estimate floorplan of the specification (bank 165 x
-105 um, band A 30 um, band B 48 um, trunk 40 um, top about 370 x 390 um with a
-notch of 125 x 130 um). A band register is placed in front of its pin, so its
-wire crosses the band and runs a short way along it. The budget allows twice
-that straight length, for detours and for the spread of the band registers.
+The lengths follow the placed top (the specification's floorplan: band A
+30 um, band B 64 um, trunk 48 um). The first budgets followed the
+first-estimate floorplan, with band B 48 um high; they were derived again once
+the top was placed (see below). A band register is placed in front of its pin,
+so its wire crosses the band and runs a short way along it. The budget allows
+twice that straight length, for detours and for the spread of the band
+registers.
 
 The scan pins are assumed on the hub's west edge. The farthest bank pin from
 there is at the east end of band B, 370 um across and about 80 um up. The top
@@ -95,13 +97,13 @@ to a junction in band A over bank 1 on M7, with a ``BUFx12f`` about every
      - Layers
    * - ``breq_*``, ``brsp_credit``, ``rst_n`` (in)
      - Band register
-     - 100 um
-     - 200 um
+     - 114 um
+     - 230 um
      - M4, M5
    * - ``brsp_*``, ``breq_credit`` (out)
      - Band register
-     - 100 um
-     - 200 um
+     - 114 um
+     - 230 um
      - M4, M5
    * - ``scan_en``, ``scan_in`` (in)
      - Top pin
@@ -114,14 +116,16 @@ to a junction in band A over bank 1 on M7, with a ``BUFx12f`` about every
      - 450 um
      - M6, M7
 
-The straight length of a band port is the 48 um of band B, the wider band, and
-50 um along it.
+The straight length of a band port is the 64 um of band B, the wider band, and
+50 um along it; twice that, 228 um, is rounded to 230 um.
 
-Band B was widened to 64 um and the trunk to 48 um after the first global route
-of the whole top (see the specification's floorplan). The budgets were kept. In
-the flat timing of the routed top at the slow corner, paths into the banks keep
-80 to 137 ps of setup slack and paths out of them 86 to 192 ps
-(``make timing-flat``, ``runs/top_route.rst``).
+Band B was widened from 48 to 64 um and the trunk from 40 to 48 um after the
+first global route of the whole top (see the specification's floorplan). The
+band budgets first stayed at the 48 um figures (input 250 ps, output 210 ps)
+and are now derived from the 64 um band (2667178). In the flat timing of the
+routed top with these budgets at the slow corner, paths into the banks keep
+83.8 to 133.2 ps of setup slack and paths out of them 102.2 to 198.4 ps
+(``make timing-flat`` in ``make signoff`` at 95b9c2e, the layout of 2667178).
 
 
 Budgets
@@ -140,11 +144,11 @@ skew allowance is added once, and each sum is rounded up to 10 ps.
      - Outside path
      - Budget
    * - ``breq_*``, ``brsp_credit``, ``rst_n``
-     - (81 + 0.2 mm x 630) x 1.05 + 30 = 247 ps
-     - input 250 ps
+     - (81 + 0.23 mm x 630) x 1.05 + 30 = 267 ps
+     - input 270 ps
    * - ``brsp_*``, ``breq_credit``
-     - 0.2 mm x 630 x 1.05 + 45 + 30 = 207 ps
-     - output 210 ps
+     - 0.23 mm x 630 x 1.05 + 45 + 30 = 227 ps
+     - output 230 ps
    * - ``scan_en``, ``scan_in``
      - 420 + 0.45 mm x 480 x 1.05 + 30 = 677 ps
      - input 680 ps
@@ -192,10 +196,10 @@ the bank's time from its pin to a register or from a register to its pin.
      - Time left
      - Inside path
    * - ``breq_*``, ``brsp_credit``, ``rst_n``
-     - 762 ps
+     - 742 ps
      - Pin to the input register, or the reset tree
    * - ``brsp_*``, ``breq_credit``
-     - 802 ps
+     - 782 ps
      - Output register to the pin
    * - ``scan_en``, ``scan_in``
      - 332 ps
@@ -212,5 +216,6 @@ that margin belongs to the top, where the band registers may end up further
 from their pins than estimated.
 
 The budgets are checked by the bank's sign-off against its own layout, and the
-split is checked by flat timing of the top with parasitics at both levels. They
-are derived again from the top floorplan once it is placed.
+split is checked by flat timing of the top with parasitics at both levels. The
+band budgets follow the placed top's floorplan; the scan budgets follow the
+scan pins' places in it (above).

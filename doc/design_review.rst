@@ -354,3 +354,25 @@ Later work gave four more findings. A cover whose run is still to come says so.
        30).
      - ``make bench``, ``bench-sim`` and ``bench-lanes4`` (in ``make test``);
        ``runs/mutants.rst``
+   * - 5
+     - The bank's band port budgets came from the first-estimate floorplan,
+       with band B 48 um high. The placed top has band B at 64 um, so the
+       budgets allowed 20 ps less wire outside the bank than the floorplan
+       needs, and the partition closed against a split that the top does not
+       have.
+     - minor
+     - The budgets were derived again from the placed top's band (270 ps in,
+       230 ps out; 2667178) and both levels built again on them.
+     - The bank's whole sign-off (SIGNOFF PASS, +42.3 ps setup) and ``make
+       timing-flat`` (at least +83.8 ps across the bank edges at SS) in ``make
+       signoff`` at 95b9c2e; ``runs/top_closure.rst``
+   * - 6
+     - The feed check's bad case, every via of the ``VSS`` stacks onto
+       ``u_bank2`` kept to its first cut, read 1.492% on the layout of 2667178
+       and passed: the check no longer showed that it fails on thin stacks. A
+       kept V6 bar cut still counts as eight cuts.
+     - minor
+     - Each kept bar is cut back to a square of its width (95b9c2e), which
+       gives 22.7 ohm a stack and 1.831%.
+     - ``make measure-top`` (the case ``top_thin_stacks``, rejected) in ``make
+       signoff`` at 95b9c2e; ``runs/top_closure.rst``

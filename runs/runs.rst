@@ -702,3 +702,53 @@ column give the paths and the reasons.
      - 0
      - 17,837
      - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - a28b320, scan enable nets shared out again after setup repair
+     - Global route
+     - -30.1
+     - -50.2
+     - +5.9
+     - 276
+     -
+     - 17,252
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - Same
+     - Setup and hold ECO, fill (extracted)
+     - +26.0
+     - 0
+     - +7.5
+     -
+     - 0
+     - 17,727
+     - `top_closure <top_closure.rst>`_
+   * - amu_bank
+     - 2667178, band budgets 270 and 230 ps, synthesized again
+     - Final (filled, extracted)
+     - +33.7
+     - 0
+     - +7.0
+     -
+     - 0
+     - 2,369
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - Same, on that bank
+     - Global route
+     - -12.3
+     - -30.1
+     - +2.1
+     - 347
+     -
+     - 17,380
+     - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - Same; release 1.0 (95b9c2e builds the same layout)
+     - Setup and hold ECO, fill (extracted)
+     - +13.4
+     - 0
+     - +11.5
+     -
+     - 0
+     - 17,872
+     - `top_closure <top_closure.rst>`_

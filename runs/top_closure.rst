@@ -192,3 +192,76 @@ more hold buffers.
 No sign-off check other than equiv and the ir check's failed workload run was
 made on these layouts. The whole sign-off runs of 5288f0d are in
 ``runs/top_signoff.rst``.
+
+Band budgets from the placed top
+================================
+
+The bank's band port budgets had been derived from the first-estimate
+floorplan, with band B 48 um high, and were kept when band B grew to 64 um.
+Derived again from the placed top's 64 um band (the specification's budget
+section), inputs from the band registers get 270 ps instead of 250 ps and
+outputs to them 230 ps instead of 210 ps (2667178). The scan budgets stay as
+they were. Both levels were built again with ``NUM_CORES=8``, first in a
+scratch build and then by ``make signoff`` from clean clones of 2667178 and
+95b9c2e, all three with the same final DEFs (MD5
+6f84fc1ca9ae95efccf68019b83d1eb2 for the bank and
+b7a8c18c512a8763793d76d6b2d29f50 for the top). The bank was synthesized again
+under the tighter budgets (13,915 cells against 13,891, buffers and ties
+aside).
+
+.. list-table:: Layout of a28b320 against that of 2667178
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - a28b320 (budgets 250 and 210 ps)
+     - 2667178 (270 and 230 ps)
+   * - Bank, flow: setup and hold after routing, cells
+     - +30.5 ps, +8.9 ps, 18,268
+     - +33.7 ps, +7.0 ps, 18,096
+   * - Bank, whole sign-off run: setup, hold, power
+     - +38.6 ps, +7.4 ps, 66.12 mW (SIGNOFF PASS)
+     - +42.3 ps, +8.0 ps, 66.18 mW (SIGNOFF PASS)
+   * - Top, global route: setup, overflow
+     - -30.1 ps, 276
+     - -12.3 ps, 347
+   * - Top, flow after the ECO: setup, hold
+     - +26.0 ps, +7.5 ps
+     - +13.4 ps, +11.5 ps
+   * - Top cells, cell area
+     - 109,821, 17,727 um2
+     - 112,081, 17,872 um2
+   * - Hold buffers at the top, on scan hops (``make measure-hold``)
+     - 24,466, 20,002
+     - 26,226, 21,126
+   * - Flat timing, SS setup and FF hold (``make timing-flat``)
+     - +22.9 ps, +7.5 ps
+     - +15.5 ps, +9.9 ps
+   * - Flat timing across the bank edges, SS setup (least of the four copies)
+     - +68.9 ps
+     - +83.8 ps
+   * - Static drop, bank grid and top's cells, VDD (``make measure-top``)
+     - 0.951%, 0.655%
+     - 0.759%, 0.481%
+   * - Each bank copy fed through the stacks (``make measure-ir-feeds``)
+     - 0.929% to 1.143%
+     - 0.838% to 0.978%
+
+The top's setup margin fell by 7.4 ps in flat timing, and both levels keep
+more than the margins of 8625555 (+3.8 ps and +6.1 ps). The worst flat setup
+path is now inside the spine, from a request lane's stored beat into
+``req_ready``'s register, and the worst flat hold path at FF is inside each
+bank, from the request buffer's read enable register into a memory pin, an
+estimate. The drops are lower in both grids because the worst cells moved: in
+both layouts the worst cell is a clock buffer, at (30.9, 162.3) um in the top
+of a28b320 and at (134.5, 163.4) um in that of 2667178. The layout was
+adopted, since the budgets now follow the final floorplan and every figure
+keeps its margin; the whole sign-off runs are in ``runs/top_signoff.rst``.
+
+The project's bad case for the feed check, every via of the ``VSS`` stacks onto
+``u_bank2`` cut back to its first cut, read 1.492% on the new layout, under the
+bank's 1.5%, and was not rejected: ``make measure-top`` failed on the
+scratch build, and the ``make signoff`` of 2667178 was stopped during the top's
+sign-off run so that the case could be mended first. A V6 bar cut that is kept
+whole counts as eight cuts. The bad case now cuts each kept bar back to a
+square of its width (95b9c2e): 22.7 ohm a stack, 1.831%, rejected.
