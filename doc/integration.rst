@@ -11,25 +11,20 @@ network router stop is placed. The transfers at the ports are specified in
 feed, clock, time and test the block.
 
 Unless a table or sentence names another run, the figures below are those of
-the layout of a28b320, which 848eb30 leaves unchanged (top final DEF MD5
-f0ea7d7b9fca313656c326225e0542c8, bank final DEF MD5
-89f20db9762a7b4cb0c6591e8746abd0). They come from the project's own checks run
-at 848eb30 on a copy of the flow's build of that layout: ``make timing-flat``,
-``make timing-clock``, ``make measure-top``, ``make measure-hold``, ``make
-netsim``, ``make check-floorplan-top`` and ``make handoff``, and from queries
-of its final DEF and its flat timing session. The changes from the layout of
-8625555 to that of 5288f0d are described in run record *Top: scan chains,
-supply feed onto the banks, ECO*. The layout of a28b320 differs from that of
-5288f0d in the scan enable tree, whose nets are shared out again after the
-setup repair at placement, so that no net drives more than 48 SE pins.
+release 1.0, whose layout ``make signoff`` built from a clean clone of 95b9c2e
+(top final DEF MD5 b7a8c18c512a8763793d76d6b2d29f50, bank final DEF MD5
+6f84fc1ca9ae95efccf68019b83d1eb2). They come from the sign-off command's run of
+each level and the project's own checks in that command: ``make timing-flat``,
+``make timing-clock``, ``make measure-top``, ``make netsim``, ``make
+check-floorplan-top`` and ``make handoff``, and from ``make measure-hold`` and
+queries of the final DEF and the flat timing session of the same layout. How
+the layout came to be is described in run records *Top: scan chains, supply
+feed onto the banks, ECO* and *Top: sign-off*.
 
-Figures of the top's sign-off command come from ``make signoff`` at 14ac41b
-(layout of 8625555, run record *Top: sign-off*, section "Whole make signoff
-from a clean clone") and are marked "(sign-off figure of 14ac41b)", because
-the whole run of 848eb30 had not reported for the top when this was written.
-The bank's whole run of 5288f0d gave SIGNOFF PASS on a bank layout identical to
-that of 14ac41b and of 848eb30. The design is not signed off. The top's IR drop
-check was open at 14ac41b (sign-off figure of 14ac41b), as Supply describes.
+``amu_bank`` signs off (SIGNOFF PASS, also under ``--release``). The top's
+whole run gives SIGNOFF OPEN (29 checks passed, open: ir), with the IR drop
+check open as a fault of its model, as Supply describes, and its ``--release``
+run fails on that row alone. The design is therefore not signed off.
 
 
 Outline
@@ -73,7 +68,7 @@ edge below the hub and the trunk, and invalidations leave on the notch's west
 inner edge. The rest of the west and south edges lies along bank outlines and
 carries no pins.
 
-.. list-table:: Signal pins, from the pin file of the final DEF of a28b320, written by ``make handoff`` at 848eb30
+.. list-table:: Signal pins, from the pin file of the final DEF, written by ``make handoff`` in ``make signoff`` at 95b9c2e
    :header-rows: 1
    :widths: 34 16 30 20
 
@@ -160,7 +155,7 @@ The supply pins are the M9 straps of ``VDD`` and ``VSS``. They run north to
 south, 1.6 um wide, in pairs 2.8 um apart (1.2 um between edges), at a pitch of
 10.8 um.
 
-.. list-table:: M9 supply straps, final DEF of a28b320
+.. list-table:: M9 supply straps, final DEF of 95b9c2e
    :header-rows: 1
    :widths: 20 40 40
 
@@ -198,21 +193,20 @@ grid and 1.5% to the top grid, because the drops of the two levels add. Both
 shares are measured from the M9 straps. Any drop in the chip's grid or bumps
 before the straps is outside the 3% and belongs to the chip's own budget.
 
-The block draws 296.7 mW at the typical corner on the sustained workload
-(sign-off power, each bank taken at the 66.12 mW of its own run), about
-424 mA on each rail at 0.7 V (sign-off figure of 14ac41b). This is an
-estimate, because 236.6 mW of it is the memories' power (59.14 mW a bank in
-the bank's own run).
+The block draws 296.77 mW at the typical corner on the sustained workload
+(sign-off power, each bank taken at the 66.18 mW of its own run), about
+424 mA on each rail at 0.7 V. This is an estimate, because 236.6 mW of it
+is the memories' power (59.16 mW a bank in the bank's own run).
 
 Every drop figure here is an estimate, because the memories draw most of the
 power. The sign-off's own IR drop check failed at the top and is listed open as
 a fault of its model (row ``amu_top:ir`` of the pending list). It draws each
-bank's whole power at one node on the bank's centre line and reads the drop at
-that node: 8.05% on ``VDD`` and 6.84% on ``VSS`` at ``u_bank2``, while the
-top's worst cell dropped 0.79% and 0.56% in the same analysis
-(sign-off figure of 14ac41b). The project's own measurements stand in for it:
+bank's whole power at one node on the bank's M6 supply straps that the top's
+via stacks reach, and reads the drop at that node: 3.0023% on ``VDD`` (``u_bank0``) and
+3.3416% on ``VSS`` (``u_bank2``), while the top's worst cell drops 0.514% and
+0.614% in the same analysis. The project's own measurements stand in for it:
 
-.. list-table:: Static IR drop, estimates (4 mW per data macro, 1.5 mW per buffer macro), ``make measure-top`` at 848eb30 on the layout of a28b320
+.. list-table:: Static IR drop, estimates (4 mW per data macro, 1.5 mW per buffer macro), ``make measure-top`` in ``make signoff`` at 95b9c2e
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -221,33 +215,33 @@ top's worst cell dropped 0.79% and 0.56% in the same analysis
      - VSS
      - Limit
    * - Bank grid, pins fed along their length (``make measure-ir-bank``)
-     - 0.951%
-     - 0.799%
+     - 0.759%
+     - 0.684%
      - 1.5%
    * - Top grid, the top's cells (``make measure-ir-top``)
-     - 0.655%
-     - 0.662%
+     - 0.481%
+     - 0.484%
      - 1.5%
    * - Both levels together
-     - 1.606%
-     - 1.462%
+     - 1.240%
+     - 1.168%
      - 3%
    * - Each bank copy fed through the top's via stacks as drawn
        (``make measure-ir-feeds``)
-     - 1.139% to 1.143%
-     - 0.929%
+     - 0.971% to 0.978%
+     - 0.838% to 0.844%
      - 1.5%
    * - Of which in the stacks (not judged)
-     - 0.137% to 0.141%
-     - 0.107% to 0.108%
+     - 0.155% to 0.163%
+     - 0.144% to 0.151%
      -
    * - The same copy with the top's worst cell
-     - at most 1.798%
-     - at most 1.592%
+     - at most 1.459%
+     - at most 1.329%
      - 3%
 
 The worst copy fed through the stacks is ``u_bank0`` (and its mirror image
-``u_bank1``) on ``VDD``, 1.143% against the bank's 1.5%. The measurements give
+``u_bank1``) on ``VDD``, 0.978% against the bank's 1.5%. The measurements give
 M8 and M9, which have no resistance in the platform, the sheet resistance of
 M7.
 
@@ -263,7 +257,7 @@ pins, and each bank has its own tree inside its outline. The top's tree reaches
 each bank clock pin ahead of the spine's registers by the bank's own insertion
 delay, so the banks' registers are clocked with the spine's.
 
-.. list-table:: Clock arrival after the ``clk`` pin (ps), ``make timing-clock`` at 848eb30 on the layout of a28b320
+.. list-table:: Clock arrival after the ``clk`` pin (ps), ``make timing-clock`` in ``make signoff`` at 95b9c2e
    :header-rows: 1
    :widths: 34 22 10 22 12
 
@@ -273,43 +267,43 @@ delay, so the banks' registers are clocked with the spine's.
      - FF: earliest, mean, latest
      - FF skew
    * - Spine registers (25,313)
-     - 370.2, 393.5, 424.2
-     - 54.0
-     - 217.1, 233.4, 260.7
-     - 43.6
+     - 364.4, 388.3, 412.1
+     - 47.7
+     - 212.9, 230.7, 251.5
+     - 38.5
    * - Bank clock pins ``u_bank0`` to ``u_bank3``
-     - 227.9, 228.0, 223.8, 223.3
+     - 194.7, 195.1, 193.7, 195.9
      -
-     - 141.0, 141.0, 142.7, 142.2
+     - 120.9, 121.4, 123.5, 125.6
      -
    * - Registers of each bank (2,229 a bank)
-     - means 385.9, 386.0, 380.9, 380.4
-     - 12.3
-     - means 231.3, 231.4, 233.6, 233.1
-     - 15.2
+     - means 379.5, 380.0, 376.4, 378.7
+     - 18.3
+     - means 227.7, 228.3, 230.1, 232.2
+     - 13.7
    * - Memory clock pins of each bank (22 a bank), estimate
-     - means 381.6, 381.6, 376.6, 376.0
-     - 11.2
-     - means 231.6, 231.6, 233.8, 233.3
-     - 12.3 to 12.4
+     - means 373.5, 374.0, 370.5, 372.7
+     - 8.6
+     - means 227.9, 228.5, 230.3, 232.4
+     - 7.1
    * - The bank alone, registers after its own ``clk`` pin
-     - 171.2, 177.3, 183.5
-     - 12.3
-     - 90.5, 99.0, 105.7
-     - 15.2
+     - 184.8, 194.5, 203.1
+     - 18.3
+     - 105.0, 111.5, 118.7
+     - 13.7
 
 Skew is the latest less the earliest arrival with the late derate. With the
-early derate the earliest spine register is clocked at 315.4 ps at SS. The
-sign-off's clock check found the registers on port paths within 37.6 ps of
-their mean arrival of 391.8 ps at SS (limit 52.1 ps, 5% of the period), and
-within 32.7 ps of 235.6 ps at FF, and the largest clock slew at a register was
-51.9 ps at TT against a limit of 60 ps (sign-off figure of 14ac41b).
+early derate the earliest spine register is clocked at 311.5 ps at SS. The
+sign-off's clock check found the registers on port paths within 22.3 ps of
+their mean arrival of 365.0 ps at SS, and within 19.9 ps of 220.3 ps at FF
+(limit 52.1 ps, 5% of the period), and the largest clock
+slew at a register was 33.0 ps at TT against a limit of 60 ps.
 
 The chip's tree ends at the ``clk`` pin. The port budgets below count from the
 mean arrival at the block's registers, so the chip must clock the pin early by
 that mean insertion against its own registers that face the block, or each
-budget loses the difference. The spine's registers have a mean of 393.5 ps at
-SS and 233.4 ps at FF in ``make timing-clock``.
+budget loses the difference. The spine's registers have a mean of 388.3 ps at
+SS and 230.7 ps at FF in ``make timing-clock``.
 
 
 Port timing
@@ -345,16 +339,19 @@ In shift mode (10 ns, ``scan_en`` held at 1) every input and output has 4 ns
 outside the block, minimum 0.
 
 The sign-off timed the block with the banks' timing views and passed every
-mode at SS, TT and FF: worst setup +15.8 ps at SS (``rsp_ready`` into the side
-buffer's use count), worst output setup +90.6 ps, worst hold +5.0 ps at FF on a
-scan hop inside the spine, and worst output hold +47.2 ps at FF
-(sign-off figure of 14ac41b). Flat timing with both levels' parasitics (``make
-timing-flat``) ends at +22.9 ps of setup at SS, on the port path from
-``rsp_ready`` into the side buffer's use count (``u_side.used[2]``), and at
-+7.5 ps of hold at FF, on a scan hop inside the spine. The slack by port group
-is given below. The request inputs keep +32.2 ps of setup at SS.
+mode at SS, TT and FF: worst setup +11.7 ps at SS (``rsp_ready`` into an
+egress clock gate's enable) and worst hold +10.6 ps at FF (a scan hop into an
+ingress beat register), with +84.9 ps of output setup at SS and +39.7 ps of
+output hold at FF.
+Flat timing with both levels' parasitics (``make timing-flat``) ends at
++15.5 ps of setup at SS, inside the spine (a request lane's stored beat into
+``req_ready``'s register), and at +9.9 ps of hold at FF, inside each bank, on
+the request buffer's read enable into a memory pin (an estimate). The slack by
+port group is given below; the worst is +21.4 ps of setup at SS, from
+``rsp_ready`` into an egress clock gate's enable and from ``scan_en`` into a
+response queue's SE pins.
 
-.. list-table:: Slack by port group (ps), a query of the flat session of ``make timing-flat`` at 848eb30 on the layout of a28b320, grouped by port
+.. list-table:: Slack by port group (ps), a query of the flat session of ``make timing-flat`` on the layout of 95b9c2e, grouped by port
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -364,44 +361,44 @@ is given below. The request inputs keep +32.2 ps of setup at SS.
      - Hold, FF
    * - ``req_*`` inputs
      - 420
-     - +32.2
-     - +21.6
+     - +37.5
+     - +22.2
    * - ``rsp_ready``
      - 420
-     - +22.9
-     - +60.2
+     - +21.4
+     - +77.3
    * - ``inv_ready``
      - 420
-     - +96.5
-     - +53.6
+     - +114.6
+     - +42.8
    * - ``rst_n``
      - 420
-     - +68.1
-     - +41.2
+     - +77.2
+     - +41.6
    * - ``scan_en``
      - 420
-     - +61.9
-     - +63.2
+     - +21.4
+     - +70.4
    * - ``scan_in``
      - 420
-     - +169.1
-     - +24.2
+     - +193.7
+     - +23.2
    * - ``req_ready``
      - 520
-     - +99.2
-     - +113.7
+     - +138.8
+     - +103.2
    * - ``rsp_*`` outputs
      - 520
-     - +47.3
-     - +32.5
+     - +25.3
+     - +16.3
    * - ``inv_*`` outputs
      - 470
-     - +177.7
-     - +69.5
+     - +205.3
+     - +70.6
    * - ``scan_out``
      - 520
-     - +81.0
-     - +34.5
+     - +102.2
+     - +38.1
 
 None of these port paths passes through a memory, so none rests on the SRAM
 models.
@@ -453,10 +450,9 @@ cycles after R, while ``rsp_valid`` is low. The testbench run ``+test=reset``
 pulses ``rst_n`` for one cycle in mid-traffic and for six cycles with the hold
 and side buffers in use, and takes a waiting beat at the first edge at which
 ``req_ready`` is high each time (``make bench`` at 7b2267e, and the sign-off's
-bench and gate-level checks at 14ac41b) (sign-off figure of 14ac41b). ``make
-netsim`` at 848eb30 resets the routed netlist of a28b320 for one cycle from an
-unknown state: no control output is unknown afterwards, and ``req_ready`` rises
-at H + 20.
+bench and gate-level checks in ``make signoff`` at 95b9c2e). ``make netsim`` in
+the same run resets the routed netlist for one cycle from an unknown state: no
+control output is unknown afterwards, and ``req_ready`` rises at H + 20.
 
 
 Scan
@@ -473,12 +469,11 @@ length returns the shifted data inverted.
 
 The spine's chains are ordered after the clock tree, so that flops on one leaf
 net of the tree follow each other within short stretches of each chain. The
-order of the routed netlist is the file ``scan_chains_cts.tsv`` of the top's
-build, one row a flop with its chain, position and polarity. The hand-off
-folder does not contain it, so a chip that generates its own patterns must
-take it from the build or trace it in the netlist.
+order of the routed netlist is in the hand-off folder as
+``amu_top.scan_chains.tsv`` (``amu_bank.scan_chains.tsv`` for the bank), one
+row a flop with its chain, position and polarity.
 
-.. list-table:: Scan chains, ``make netsim`` at 848eb30 on the routed netlists of a28b320
+.. list-table:: Scan chains, ``make netsim`` in ``make signoff`` at 95b9c2e, on the routed netlists
    :header-rows: 1
    :widths: 32 26 22 20
 
@@ -546,19 +541,15 @@ are described in *Hand-off folder*.
        instance path ``u_bank0`` to ``u_bank3``
 
 The folder also holds the scan chain order of both levels
-(``amu_top.scan_chains.tsv`` and ``amu_bank.scan_chains.tsv``). The folder that
-``make signoff`` wrote at 848eb30 did not yet hold them.
+(``amu_top.scan_chains.tsv`` and ``amu_bank.scan_chains.tsv``).
 
-The top's LEF, Liberty and SDC have been written since 78f937e. ``make
-handoff`` at 848eb30 wrote the folder from the layout of a28b320: 25 files and
+``make handoff`` in ``make signoff`` at 95b9c2e wrote the folder: 27 files and
 the manifest. The views were read back in two fresh sessions, 10 for the bank
 and 12 for the top with the bank's LEF and Liberty (the top's netlist with
-109,825 instances, the four banks among them, and 2,459 ports), and both GDS
+112,085 instances, the four banks among them, and 2,459 ports), and both GDS
 files loaded, with ``amu_bank`` placed four times in the top's. The three
 spoilt folders, a truncated bank Liberty file, a missing top SPEF and a
-truncated bank GDS, were rejected. The figures of this document come from the
-same build, and the folder of the whole run of 848eb30 had not been reported
-when they were taken.
+truncated bank GDS, were rejected.
 
 
 Obligations outside the block
@@ -594,14 +585,15 @@ At synthesis the spine has 67,481 cells (67,338 without buffers and ties) and
 record *First synthesis*). The planned size was corrected from the first
 synthesis to 15,000 cells per bank and 70,000 for the top at 7b2267e. The
 sign-off size check passes against that plan, with 68,277 cells at the top and
-13,891 at the bank, buffers and ties aside (``signoff run --only size`` at
-2bad8b6).
+13,915 at the bank, buffers and ties aside (sign-off runs in ``make signoff``
+at 95b9c2e; the bank's count moved from 13,891 when its port budgets were
+derived again at 2667178).
 
-On the layout of a28b320 the routed top has 109,821 cells outside the banks,
-with 17,727 um2 of cell area, and each bank 18,268 (the final stage's metrics).
-Hold buffers are 24,466 of the top's cells, 20,002 of them on scan hops between
-flops on different leaf nets of the clock tree (``make measure-hold`` at
-848eb30).
+In release 1.0 the routed top has 112,081 cells outside the banks, with
+17,872 um2 of cell area, and each bank 18,096 (the final stage's metrics).
+Hold buffers are 26,226 of the top's cells, 21,126 of them on scan hops between
+flops on different leaf nets of the clock tree (``make measure-hold`` on the
+layout of 95b9c2e).
 
 
 Not judged
@@ -614,17 +606,13 @@ The following are outside every check that was run:
   sign-off does not see inside the banks.
 - The memories' insides. The kit has no layout for ``fakeram_256x64`` and
   ``fakeregfile_32x46``, so DRC and LVS treat them as black boxes at their pins.
-- Most of the die in DRC. The deck reads a sample of 10 um windows: 305 of the
-  top's 1,521 a draw, in nine draws (the sign-off's own and seeds 1 to 8), and
-  36 of the bank's 170, in five draws (its own and seeds 1 to 4), on the
-  layout of 8625555 as run record *Top: sign-off* gives (sign-off figure of
-  14ac41b).
-  Draws can overlap, and one marker pair inside a bank was found by a
-  top draw after the bank's own had missed it.
-- The sign-off checks of the top on the layout of a28b320, other than
-  equivalence, until the whole run of 848eb30 reports. ``signoff run --only
-  equiv`` passed on that layout when a28b320 was made (6 of 6 items, with
-  ``scan_en`` at 0).
+- Most of the die in DRC. The deck reads a sample of 10 um windows, 305 of the
+  top's 1,521 and 36 of the bank's 170 a draw. Release 1.0 was drawn twice at
+  the top (the sign-off's own draw and seed 1) and three times at the bank
+  (its own and seeds 1 and 2), without a marker; earlier layouts had nine
+  draws at the top and five at the bank (run record *Top: sign-off*). Draws can overlap,
+  and on an earlier layout one marker pair inside a bank was found by a top
+  draw after the bank's own had missed it.
 - Antennas, because the kit has no antenna rules.
 - Slow and fast parasitics apart: ASAP7 has one set of RC rules, which serves
   both corners.

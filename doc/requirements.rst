@@ -15,34 +15,20 @@ it last ran. Items that no run covers are collected under Gaps.
 
    * - Run
      - What ran
-   * - L
-     - The project's own checks at 848eb30 on a copy of the flow's build of the
-       layout of a28b320, which 848eb30 leaves unchanged (top final DEF MD5
-       f0ea7d7b9fca313656c326225e0542c8): ``make timing-flat``,
-       ``timing-clock``, ``measure-top`` (with ``measure-ir-bank`` and
-       ``measure-ir-feeds``), ``measure-hold``, ``netsim``,
-       ``check-floorplan-top`` and ``handoff``, every one passed. The whole
-       ``make signoff`` of 848eb30 had not reported when this table was written
+   * - R
+     - ``make signoff`` from a clean clone of 95b9c2e, the build of release 1.0:
+       both levels rebuilt to GDS (final DEF MD5 b7a8c18c512a8763793d76d6b2d29f50
+       at the top, 6f84fc1ca9ae95efccf68019b83d1eb2 at the bank), the sign-off
+       run of each level (``amu_bank`` SIGNOFF PASS, ``amu_top`` SIGNOFF OPEN (29 checks passed, open: ir)),
+       the project's own checks (all eight passed) and ``make handoff``; then
+       ``signoff run --release`` of each level in the same build (``amu_bank``
+       SIGNOFF PASS, ``amu_top`` SIGNOFF FAIL on the open ir row alone). Run record *Top: sign-off*,
+       section "Release 1.0"
    * - P
-     - Queries of the build of L made for this document, not make targets: the
-       pin file that ``make handoff`` wrote from the final DEF, and the flat
-       session of ``make timing-flat`` grouped by port
-   * - E
-     - ``signoff run --only equiv`` on the top of a28b320, the layout of L:
-       PASS, 6 of 6 items, with ``scan_en`` at 0
-   * - S5
-     - ``make signoff`` from a clean clone of 5288f0d. ``amu_bank`` SIGNOFF PASS
-       (29 passed, setup +38.6 ps, hold +7.4 ps, 66.12 mW) on the bank layout
-       of 14ac41b, which 848eb30 keeps. The top's run gave no verdict
-   * - S
-     - ``make signoff`` from a clean clone of 14ac41b: both levels rebuilt to
-       GDS (the layout of 8625555), the sign-off of each, then the project's
-       own checks. ``amu_bank`` SIGNOFF PASS, ``amu_top`` SIGNOFF OPEN (size
-       against the first plan, ir), every own check passed (run record *Top:
-       sign-off*, section "Whole make signoff from a clean clone")
-   * - Z
-     - ``signoff run --only size`` of both levels at 2bad8b6, against the
-       corrected plan
+     - Queries of the layout of R made for this document, not make targets:
+       the pin file that ``make handoff`` wrote from the final DEF, and the flat
+       session of ``make timing-flat`` grouped by port. ``make measure-hold``
+       ran on a build of the same layout (the same final DEF MD5s)
    * - T
      - Runs recorded with the scan, feed and ECO changes from 8625555 to
        5288f0d (run record *Top: scan chains, supply feed onto the banks, ECO*)
@@ -64,9 +50,6 @@ it last ran. Items that no run covers are collected under Gaps.
        record *First synthesis*)
    * - M
      - ``make model``, outside CI (*Protocol models*, Results)
-   * - Q
-     - A query of the routed DEF and the bank's abstract from S at 7b2267e,
-       made for this document and not a make target
 
 Testbench runs are named by their plusarg. Status is one of: met, met as an
 estimate (the figure rests on the SRAM models), partial, open (a check fails
@@ -89,51 +72,51 @@ Function
        32 byte enables, opcode, scope, source and tag
      - Every run of the testbench; *Neversink-AMU ports and registers*, Top-level
        ports
-     - S (bench, gatesim), B
+     - R (bench, gatesim), B
      - met
    * - 1: reads, fills, byte-enabled writes and 32-bit and 64-bit atomics share
        one bank pipeline, byte-enabled writes as read-modify-write
      - ``+test=writes``, ``+test=atomics``, ``+test=latency`` (a read after a
        fill), the bank model
-     - S, B, M
+     - R, B, M
      - met
    * - 1: in-band configuration packets on the same port
      - ``+test=config``
-     - S, B
+     - R, B
      - met
    * - 2: eight 256x64 single-port data macros (16 KB) and seven 32x46
        two-port buffer macros (32 entries) per bank
      - ``make check-floorplan``: 15 macros in place and orientation
-     - S
+     - R
      - met
    * - 2: an eight-lane 32-bit atomic ALU
      - ``ALU_LANES`` = 8 in the built design, ``+test=atomics``
-     - S, B
+     - R, B
      - met
    * - 2: a hazard queue for requests to a sector in flight
      - ``+test=atomics``, ``+test=workload``, ``+test=random`` with seeds 1 and
        2, the bank model
-     - S, B, M
+     - R, B, M
      - met
    * - 2: a same-sector atomic may issue the next cycle with the forwarded
        result
      - ``+test=atomics`` (a forwarded chain at one per cycle), the bank model
-     - S, B, M
+     - R, B, M
      - met
    * - 3: the spine routes requests, merges responses and counts each of 64
        sources' unacknowledged writes
      - ``+test=scopes``, ``+test=contention`` (a count above 128), the spine
        model
-     - S, B, M
+     - R, B, M
      - met
    * - 3: a device-scope release waits for its source's count to drain
      - ``+test=scopes``, the spine model
-     - S, B, M
+     - R, B, M
      - met
    * - 3: an acquire sends one invalidation to the L1 it names, its own or the
        owner's for remote scope, never a broadcast
      - ``+test=scopes``, ``+test=backpressure``, the spine model
-     - S, B, M
+     - R, B, M
      - met
 
 
@@ -153,18 +136,18 @@ Rates, size and clocking
      - ``+test=workload``, ``FIGURE atomics_per_kcycle``: 2,000 over 2,000
        cycles of steady state, at eight and at four ALU lanes; the sign-off's
        goals check (at least 2,000)
-     - S (2,000), B (2,000 and 2,000)
+     - R (2,000), B (2,000 and 2,000)
      - met
    * - 4: one read per bank per cycle
      - ``+test=reads``
-     - S, B
+     - R, B
      - met
    * - 4: about 22,000 cells per bank and 15,000 for the spine, corrected at
        the first synthesis
      - Synthesis: 13,906 per bank, 67,481 for the spine. The plan is now
        15,000 and 70,000 (7b2267e). The sign-off size check passes against it:
-       68,277 cells at the top and 13,891 at the bank
-     - Y, Z
+       68,277 cells at the top and 13,915 at the bank
+     - Y, R
      - met against the corrected plan. The spine is about 4.5 times the first
        estimate
    * - 4: ``ALU_LANES`` planned 8, accepted 4 to 8
@@ -174,21 +157,21 @@ Rates, size and clocking
      - met
    * - 5: one clock, 960 MHz, no asynchronous clocks
      - Functional SDC; the sign-off's crossings check (0 crossings)
-     - S
+     - R
      - met
    * - 5: functional and scan shift modes, shift at 100 MHz
      - SDC of both modes at both levels; the sign-off's slack check in every
        mode
-     - S
+     - R
      - met
    * - 5: full scan
      - ``make netsim``: shift through the bank's 4 chains and the top's 32
        (16 spine chains of 1,583 and 1,582 flops, 16 bank chains), and a cut
-       chain rejected. ``make check-floorplan`` (chains, in S) and
+       chain rejected. ``make check-floorplan`` (chains) and
        ``check-floorplan-top`` (sixteen spine chains at placement, mean hop
-       1.85 um, and every SE net at 48 loads or fewer, in L). The move from
+       1.79 um, and every SE net at 48 loads or fewer). The move from
        four spine chains to sixteen is recorded in T
-     - L, S, T
+     - R, T
      - met
    * - 5: clock gating
      - Clock gates behind a wrapper with their test enable on ``scan_en``. The
@@ -219,95 +202,95 @@ Floorplan and targets
        389.340 um). ``make check-floorplan-top`` holds the notch to a third of
        the width and the height within a tenth (0.333 and 0.334), and rejects
        a notch of half the width (c534467)
-     - L
+     - R
      - met
    * - 6: requests on the west edge, responses on the south edge,
        invalidations on the notch's inner edges
      - ``make check-floorplan-top``, pin sides: 2,459 pins on their edges and
-       layers, the 64 scan pins included, on the placed top of L (2,435 pins
-       in S, with four spine chains). The pin file of L puts the same pins on
-       the same edges in the final DEF
-     - L, S, P
+       layers, the 64 scan pins included, on the placed top of R. The pin file
+       of R puts the same pins on the same edges in the final DEF
+     - R, P
      - met
    * - 6: four banks, two mirrored pairs of one partition about the spine
      - ``make check-floorplan-top``, macro orientation (R0, MX, MY, R180); the
-       top's LVS traced to the banks' pins (sign-off figure of 14ac41b)
-     - L, S
+       top's LVS traced to the banks' pins
+     - R
      - met
    * - 7: setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
-     - The sign-off's slack check, every mode: bank +38.6 ps and +7.4 ps (S5),
-       top +15.8 ps and +5.0 ps (sign-off figure of 14ac41b)
-     - S5, S
+     - The sign-off's slack check, every mode: bank +42.3 ps and +8.0 ps,
+       top +11.7 ps and +10.6 ps
+     - R
      - met as an estimate at the macro pins
    * - 7: clock uncertainty 30 ps for setup and 8 ps for hold
      - SDC of both levels; the sign-off's sdc check
-     - S
+     - R
      - met
    * - 7: input delay 420 ps on requests, output delay 520 ps on responses and
        470 ps on invalidations
      - ``constraints/amu_top.func.sdc`` and the top's limits; the sign-off's sdc
        and slack checks
-     - S
+     - R
      - met
    * - 7: partition utilization 54%, which fixes the outline at RTL freeze
-     - ``make measure-utilization`` (56.35% routed, 54% +/- 3 points),
-       ``make check-floorplan`` (54.78% placed, outline sized at 54.0%)
-     - S
+     - ``make measure-utilization`` (56.34% routed, 54% +/- 3 points),
+       ``make check-floorplan`` (placed, outline sized at 54.0%)
+     - R
      - met
    * - 7: plain channels between partitions at most 12 um
      - ``make measure-channels`` and ``check-floorplan-top``: seven channels,
        widest 1.104 um
-     - L, S
+     - R
      - met
    * - 7: partitions on M1 to M6, the top to M7 and over partitions on M7 only,
        M8 and M9 for power
-     - The sign-off's routing check at both levels (sign-off figure of 14ac41b);
+     - The sign-off's routing check at both levels;
        ``make measure-layers-bank`` and ``measure-layers-top`` (0 um off M7
        over the banks, supply pins on M9 only)
-     - S, L
+     - R
      - met
    * - 7: SLVT at most 25% of the cells at each level
-     - ``make measure-slvt-bank`` and ``measure-slvt-top``: 0 of 18,268 and 0 of
-       109,821
-     - S, L
+     - ``make measure-slvt-bank`` and ``measure-slvt-top``: 0 of 18,096 and 0 of
+       112,081
+     - R
      - met
    * - 7: static IR drop within 3% per rail, at 4 mW per data macro and 1.5 mW
        per buffer macro
-     - ``make measure-ir-bank`` and ``measure-ir-top``: 1.606% and 1.462%
+     - ``make measure-ir-bank`` and ``measure-ir-top``: 1.240% and 1.168%
        together. ``make measure-ir-feeds``: each copy fed through 270 to 288
-       via stacks a supply as drawn, 0.929% to 1.143% (the stacks 0.107% to
-       0.141%), at most 1.798% with the top's worst cell. The sign-off's ir
-       check at the top read 2.9996% (VDD) and 3.3386% (VSS) at each bank's
-       single current node, listed as a fault of its model (sign-off 1.6d,
-       layout of a28b320)
-     - L, S
+       via stacks a supply as drawn, 0.838% to 0.978% (the stacks 0.144% to
+       0.163%), at most 1.459% with the top's worst cell; a copy whose stacks
+       keep one cut a via is rejected (1.831%). The sign-off's ir check at the
+       top read 3.0023% (VDD) and 3.3416% (VSS) at each bank's single
+       current node, listed as a fault of its model (sign-off 1.6d)
+     - R
      - met as an estimate in the project's measurements. Open in the sign-off
        (``amu_top:ir``)
    * - 7: at most 13 cycles from request accepted to response valid,
        uncontended, at the farthest bank
      - ``+test=latency``, ``FIGURE latency_cycles``: 12 at eight ALU lanes and
        13 at four; the sign-off's goals check (at most 13)
-     - S (12), B (12 and 13)
+     - R (12), B (12 and 13)
      - met
    * - 8: a budget for every partition port from the top floorplan
      - *Bank port budgets*, ``constraints/amu_bank.func.sdc`` and
        ``amu_bank.shift.sdc``, the bank's port entries for the sign-off. Every
        port is budgeted (``breq_*``, ``brsp_credit``, ``rst_n``, ``brsp_*``,
        ``breq_credit``, ``scan_*``; ``clk`` is the clock), and the sign-off's
-       constrained check finds no unconstrained port. The budgets come from the
-       first-estimate floorplan (band B 48 um) and were kept when band B grew
-       to 64 um
-     - S
-     - partial
+       constrained check finds no unconstrained port. The band budgets are
+       derived from the placed top's 64 um band B (input 270 ps, output
+       230 ps; 2667178), and flat timing checks them across every bank edge
+     - R
+     - met
    * - 8: the partition closes against those budgets alone
      - The bank's whole sign-off with its own SDC
-     - S, S5 (SIGNOFF PASS)
+     - R
      - met
    * - 8: flat timing with parasitics across both levels closes at both corners
-     - ``make timing-flat``: SS +22.9 ps setup and +30.7 ps hold, FF +258.1 ps
-       and +7.5 ps. Across the bank edges at SS at least +68.9 ps of setup. By
-       port group at least +22.9 ps of setup at SS and +21.6 ps of hold at FF
-     - L, P
+     - ``make timing-flat``: SS +15.5 ps setup and +34.7 ps hold, FF +212.9 ps
+       and +9.9 ps. Across the bank edges at SS at least +83.8 ps of setup,
+       and at FF at least +23.2 ps of hold. By port group at least +21.4 ps of
+       setup at SS and +16.3 ps of hold at FF
+     - R, P
      - met
    * - 8: every partition port faces the spine in all four instances
      - ``make check-floorplan``: all 611 bank pins on the bank's south edge.
@@ -316,7 +299,7 @@ Floorplan and targets
        orientation. 2,444 pins in 4 copies face the spine. With ``u_bank0``
        mirrored north to south its 611 pins face the outline, and the check
        rejects that case
-     - L, S
+     - R
      - met
 
 
@@ -333,41 +316,40 @@ Risks and exit criteria
      - Status
    * - The far bank's buses bend round the router stop within the latency bound
      - One trunk register each way for banks 2 and 3; ``+test=latency`` (12
-       cycles at banks 2 and 3); the routed top of a28b320 with 0 router
-       violations (the final stage's metrics)
-     - S, B, L
+       cycles at banks 2 and 3); the routed top of R with 0 router violations
+       (the final stage's metrics and the sign-off's routing check)
+     - R, B
      - met
    * - The forwarding loop is fixed at one cycle
      - ``+test=atomics`` (forwarded chain at one per cycle); the bank's setup
        at SS
-     - S, B
+     - R, B
      - met
    * - Mirroring reverses the pin order in half the instances
      - The spine's pin assignment follows it; the top's LVS traced to every
-       bank pin (sign-off figure of 14ac41b); flat timing with the bank's
+       bank pin; flat timing with the bank's
        netlist at each instance path
-     - S, L
+     - R
      - met
    * - The partition signs off once against its budgets
      - The bank's whole sign-off
-     - S, S5 (SIGNOFF PASS)
+     - R
      - met
    * - The assembled top passes flat sign-off
-     - The top's whole sign-off: 28 checks passed, open for size against the
-       first plan and for ir (sign-off figure of 14ac41b). The size check now
-       passes (Z). ``make timing-flat`` passes (L)
-     - S, Z, L
-     - open (ir) until the top's whole run of 848eb30 reports
+     - The top's whole sign-off: SIGNOFF OPEN, 29 checks passed, open: ir. ``make timing-flat``
+       passes
+     - R
+     - open (ir, a fault of the check's model)
    * - The testbench measures the latency bound and two atomics per cycle,
        sustained
      - ``+test=latency`` and ``+test=workload``; the sign-off's goals check
-     - S, B
+     - R, B
      - met
    * - Handed over: the partition's abstract and GDS, budgets, pin files, the
        top's GDS and flat timing
      - ``make handoff`` (*Hand-off folder*), which ``make signoff`` ends with;
        *Bank port budgets*; *Neversink-AMU integration*
-     - H, L
+     - H, R
      - met
    * - Figures that rest on the SRAM models marked as estimates
      - *Neversink-AMU specification*, Targets; *Neversink-AMU integration*,
@@ -397,7 +379,7 @@ Reset, supply and verification rules
        ``inv_valid`` stay low in reset and that ``req_ready`` rises only after
        the stretch; ``make netsim`` on the routed netlist (``req_ready`` at
        H + 20)
-     - S, B, L
+     - R, B
      - met
    * - Each reset alone, in mid-traffic
      - ``+test=reset``: a one-cycle ``rst_n`` pulse 250 cycles into traffic on
@@ -407,7 +389,7 @@ Reset, supply and verification rules
        seed). The design has one clock domain and one reset, ``rst_n``. The
        banks' resets are stages of its pipeline, so a bank is never reset
        alone
-     - S (bench and gatesim), B
+     - R (bench and gatesim), B
      - met
    * - An access in the first cycle after each reset ends
      - ``+test=reset`` takes a waiting beat at the first edge at which
@@ -415,7 +397,7 @@ Reset, supply and verification rules
        two or three cycles after ``rst_n`` rises and the spine takes no request
        until 16 cycles after, so a bank's ports see no access in their first
        cycle out of reset by construction
-     - S, B
+     - R, B
      - met
    * - A port on a divided clock gets that clock or its phase
      - No divided clock
@@ -425,7 +407,7 @@ Reset, supply and verification rules
      - 1.5% in each level's limits; ``make measure-ir-top`` judges the sum
        against 3%, and ``make measure-ir-feeds`` each copy fed through the
        stacks with the top's worst cell
-     - L
+     - R
      - met as an estimate
    * - The design review table
      - *Design review*
@@ -439,56 +421,54 @@ Reset, supply and verification rules
    * - The testbench on RTL and netlists, coverage and mutants
      - The sign-off's bench, gatesim (24 of 24), coverage (bank 100% of
        lines and 98.9% of branches, top 99.4% and 98.6%) and mutants (bank 30
-       of 30 and 20 of 20, top 27 of 30 and 20 of 20) checks
-       (sign-off figure of 14ac41b). The mutants check in G counted the top at
-       28 of 30, with mutants 12 and 14 surviving
-     - S, G
+       of 30 and 20 of 20, top 28 of 30 and 20 of 20) checks in R.
+       Mutants 12 and 14 survive, and the check's proof settled mutant 28
+       as equivalent in that run
+     - R, G
      - met
    * - A sustained workload that gives the activity for power
-     - ``+test=workload``; the sign-off's power check: 66.12 mW at the bank
-       (S5), 296.7 mW at the top (sign-off figure of 14ac41b)
-     - S5, S
+     - ``+test=workload``; the sign-off's power check: 66.18 mW at the bank,
+       296.77 mW at the top
+     - R
      - met as an estimate
    * - Equivalence and clock-domain crossings
-     - The sign-off's equiv, rtl and crossings checks (sign-off figure of
-       14ac41b); ``make ci-layout`` (placed bank against the RTL). ``signoff run
-       --only equiv`` proved the top of a28b320 equal to the RTL (E)
-     - S, CI, E
+     - The sign-off's equiv, rtl and crossings checks; ``make ci-layout``
+       (placed bank against the RTL)
+     - R, CI
      - met
    * - Setup and hold in every mode at the slow and fast corners, extracted,
        5% OCV; port budgets and skew at port registers; slew, capacitance and
        fanout
      - The sign-off's slack, corners, parasitics, clocks and electrical checks
-       (sign-off figure of 14ac41b)
-     - S
+     - R
      - met
    * - Placement, routing, antennas, power grid
-     - The sign-off's placement, routing and grid checks (sign-off figure of
-       14ac41b). The kit has no antenna rules
-     - S
+     - The sign-off's placement, routing and grid checks. The kit has no
+       antenna rules
+     - R
      - met
    * - DRC and LVS
-     - The sign-off's drc and lvs checks (sign-off figure of 14ac41b). The deck
-       reads sampled windows, and the memories are black boxes
-     - S
+     - The sign-off's drc and lvs checks. The deck reads sampled windows, and
+       the memories are black boxes
+     - R
      - met, partly sampled
    * - Own scripts: scan shift through every chain, and no control output
        unknown after reset in four states
      - ``make netsim``: every chain of both levels shifts, no control output is
        unknown after a one-cycle reset, and a cut chain and a cut reset are
        rejected
-     - L
+     - R
      - met
    * - Own scripts: flat timing across the hierarchy, and each target that the
        command does not measure
-     - ``make timing-flat``, ``timing-clock``, ``measure-top`` and
-       ``check-floorplan-top`` at 848eb30 on the layout of a28b320.
-       ``measure-bank`` and ``check-floorplan`` in S
-     - L, S
+     - ``make timing-flat``, ``timing-clock``, ``timing-cases``,
+       ``measure-bank``, ``measure-top``, ``check-floorplan`` and
+       ``check-floorplan-top``, all in ``make signoff``
+     - R
      - met
    * - Every timing exception has a written reason
      - The sign-off's exceptions check
-     - S
+     - R
      - met
    * - An ECO asked for is a script on the frozen database with its own
        configuration
@@ -498,8 +478,9 @@ Reset, supply and verification rules
      - not applicable
    * - Each miss stands in the pending list with its figure
      - Row ``amu_top:ir``. The size row was removed when the size check passed
-       against the corrected plan (2bad8b6)
-     - S, Z
+       against the corrected plan (2bad8b6), and the row of the bank budgets
+       when they were derived from the placed top (2667178)
+     - R
      - met
    * - CI: lock, design, bench, mutants and coverage; the flow through
        placement of the main partition with equivalence; the early sign-off of
@@ -513,9 +494,9 @@ Reset, supply and verification rules
        FF, netlist, SPEF, SDC of each mode and pin file, reads every view back
        and writes a manifest. The top's LEF leaves the notch open. The
        read-back rejected three spoilt folders when the target was added
-       (78f937e) and again at 848eb30, where every view of the folder was read
-       back
-     - H, L
+       (78f937e) and again in ``make signoff`` at 95b9c2e, where every view of
+       the folder was read back
+     - H, R
      - met
 
 
@@ -524,16 +505,17 @@ Gaps
 
 These items are not covered, or only in part:
 
-- The top is not signed off. Its IR drop check was open at 14ac41b, with 8.05%
-  at a single node (sign-off figure of 14ac41b), which row ``amu_top:ir`` lists
-  as a fault of the check's model. The top's whole run of 848eb30 (layout of
-  a28b320) has not reported.
-- The bank port budgets were derived from the first-estimate floorplan and not
-  again from the placed top (row ``bank_budgets`` of the pending list).
+- The top is not signed off. Its IR drop check is open: it reads
+  3.0023% and 3.3416% at each bank's single current node, which row
+  ``amu_top:ir`` lists as a fault of the check's model, with the project's
+  feed analysis standing in.
+- The sign-off's mutants check counts mutants 12 and 14 (open clock gates) as
+  survivors, since its bench may not reach inside the design; the project's
+  bench kills both (G).
 
 The size check, the drop in the via stacks, the clock-gate enables, the top's
-LEF, Liberty and SDC, the facing of the bank ports and the notch's share are
-no longer gaps. The
+LEF, Liberty and SDC, the facing of the bank ports, the notch's share and the
+bank port budgets are no longer gaps. The
 size check passes against the corrected plan, ``make measure-ir-feeds`` counts
 the stacks, the project's bench judges the clock gates (the sign-off's mutants
 check still counts mutants 12 and 14 as survivors), ``make handoff`` writes the

@@ -287,3 +287,47 @@ whole sign-off (``-j 12 --record``, 12 minutes)::
 The drop rose because the worst rows, beside the request-buffer macros at
 (126.2, 20.8) um, now have their nearest strap pair inside the macro's halo,
 where the rails end. It stays within the bank's share of 1.5%.
+
+Release 1.0
+===========
+
+The band port budgets were derived again from the placed top (270 ps in,
+230 ps out, 2667178), and the bank was synthesized and laid out again on them
+(``runs/top_closure.rst``). ``make signoff`` from a clean clone of 95b9c2e
+rebuilt it and ran its whole sign-off (``-j 8``, 5 minutes), and ``signoff run
+--release`` followed in the same build (``-j 6``)::
+
+    SIGNOFF PASS amu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 8625555
+     - 95b9c2e
+   * - Setup at SS (ps)
+     - +38.6
+     - +42.3
+   * - Hold (ps)
+     - +7.4
+     - +8.0
+   * - Sign-off drop
+     - 0.71%
+     - 0.64%
+   * - Own drop, VDD and VSS (``make measure-ir-bank``)
+     - 0.951% and 0.799%
+     - 0.759% and 0.684%
+   * - Cells, utilization
+     - 18,268, 56.35%
+     - 18,096, 56.34%
+   * - Power at TT (estimate)
+     - 66.12 mW
+     - 66.18 mW
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+
+The release run's verdict is in run record *Top: sign-off*, section "Release
+1.0". The worst cell of the bank's own drop moved from (126.2, 20.8) um to
+(126.0, 33.8) um, still beside the request-buffer macros.

@@ -151,3 +151,14 @@ bench only gained a counter that stays unused there. The check covers the
 enables in full only for the beat-register and egress gates. The other gates are
 judged on idle edges alone, and the hold-entry gates also against the beat
 before them.
+
+Release 1.0
+===========
+
+The whole run of the top in ``make signoff`` at 95b9c2e counted 28 of 30 and
+20 of 20: mutants 12 and 14 survive, and the proof settled mutant 28 as
+equivalent (``mutants/mutants.csv`` of that run). The CI trial at 95b9c2e,
+which ran beside that sign-off run, counted 27 of 30 with mutant 28 among the
+survivors, as its proof ran out of time again, and so did the top's
+``--release`` run in the same build (27 of 30). All pass the bar of 26 of 30.
+The bank counted 30 of 30 and 20 of 20 in both.

@@ -288,3 +288,146 @@ status 1, as its recipe gives whenever a level's verdict is not PASS.
 ``measure-top``, ran on the same layout afterwards: each bank copy fed only at
 the top's via stacks drops 1.17% to 1.50% (u_bank3's VSS, 1.495%), within the
 bank's 1.5%, and at most 2.484% with the top's worst cell, within 3%.
+
+Release 1.0
+===========
+
+Three ``make signoff SIGNOFF_JOBS=8 NUM_CORES=8`` runs were started from clean
+clones in this round; the last one is the release run.
+
+- c8a19c1, the layout of a28b320 (top final DEF MD5
+  f0ea7d7b9fca313656c326225e0542c8, the same as before). The bank's run gave
+  SIGNOFF PASS, and so did ``signoff run --release`` of the bank in the same
+  build. The top's run had passed 20 checks and read the ir check's
+  2.9996% and 3.3386% when it was stopped, because the bank's port budgets
+  were derived again (``runs/top_closure.rst``).
+- 2667178, the new budgets. The bank's run and its ``--release`` run gave
+  SIGNOFF PASS. The top's run was stopped after 19 checks had passed, because
+  the project's bad case for the feed check had passed on a scratch build of
+  the same layout (``runs/top_closure.rst``).
+- 95b9c2e, the same layout with the bad case mended: the release run.
+
+The release run took 81 minutes on 15 cores: synthesis and layout of both
+levels 5 minutes, the bank's sign-off 5, the top's 68, the project's own checks
+and ``make handoff`` 4. The final DEFs are those of the scratch build and of
+2667178 (MD5 6f84fc1ca9ae95efccf68019b83d1eb2 for the bank,
+b7a8c18c512a8763793d76d6b2d29f50 for the top). The command's lines
+(``build/signoff/amu_bank.log``, ``amu_top.log`` and the make output)::
+
+    SIGNOFF PASS amu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  size         2 of 2 items passed, 25 s
+    PASS  coverage     3 of 3 items passed, 175 s
+    PASS  equiv        6 of 6 items passed, 323 s
+    PASS  lvs          7 of 7 items passed, 539 s
+    PASS  electrical   13 of 13 items passed, 545 s
+    PASS  slack        36 of 36 items passed, 548 s
+    PASS  power        3 of 3 items passed, 876 s
+    PASS  gatesim      24 of 24 items passed, 930 s
+    OPEN  ir           0 of 2 items passed, 1397 s
+            fail drop/VDD: 3.0023 % (at most 1.5), 21 mV at u_bank0 (84.723, 339.477) [open: tool: ...]
+            fail drop/VSS: 3.3416 % (at most 1.5), 23.4 mV at u_bank2 (299.925, 209.223) [open: tool: ...]
+    PASS  routing      6 of 6 items passed, 1407 s
+    PASS  mutants      2 of 2 items passed, 2116 s
+    PASS  drc          3 of 3 items passed, 2626 s
+    PASS  exceptions   3 of 3 items passed, 4041 s
+    PASS  constrained  19 of 19 items passed, 4043 s
+    PASS  clocks       10 of 10 items passed, 4043 s
+    PASS  sdc          20 of 20 items passed, 4044 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN amu_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+    check-floorplan: pass
+    check-floorplan-top: pass
+    netsim: pass
+    timing-flat: pass
+    timing-clock: pass
+    timing-cases: pass
+    measure-bank: pass
+    measure-top: pass
+    handoff: build/handoff
+
+(The other checks of the top, lock, structure, placement, bench, design,
+crossings, grid, rtl, macros, parasitics and corners, passed as well.) The
+command exited with status 2 from make, since its recipe fails whenever a
+level's verdict is not PASS. ``make handoff`` was then run once more on its own
+in the same clone and wrote the same 27 files with the same SHA-256 sums.
+
+.. list-table:: The top's whole runs, 14ac41b (layout of 8625555) and 95b9c2e
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 14ac41b
+     - 95b9c2e
+   * - Verdict
+     - OPEN: size, ir
+     - OPEN: ir
+   * - Setup at SS, hold at FF
+     - +15.8 ps, +5.0 ps
+     - +11.7 ps, +10.6 ps
+   * - Worst setup path
+     - ``rsp_ready`` to the side buffer's use count
+     - ``rsp_ready`` to an egress clock gate's enable
+   * - Output setup at SS, output hold at FF
+     - +90.6 ps, +47.2 ps
+     - +84.9 ps, +39.7 ps
+   * - Port register skew at SS, clock slew at TT (limits 52.1 ps, 60 ps)
+     - 37.6 ps, 51.9 ps
+     - 22.3 ps, 33.0 ps
+   * - Power at TT (estimate)
+     - 296.7 mW
+     - 296.77 mW
+   * - ir check at the banks' single nodes, VDD and VSS
+     - 8.0467%, 6.8419%
+     - 3.0023%, 3.3416%
+   * - Mutants, all and control
+     - 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - Cells placed, wire
+     - 113,189, 1.44 m
+     - 112,081, 1.43 m
+   * - Run time
+     - 118 minutes
+     - 68 minutes
+
+The size check now passes against the corrected plan. The ir check was tried
+again with sign-off 1.6d and still draws each bank's power at one node on the
+bank's M6 straps; in the same analysis the top's worst cell drops 0.514% on
+VDD and 0.614% on VSS. Its row stays open as a fault of the check's model,
+with the project's feed analysis standing in (``make measure-top``: each copy
+fed through the stacks 0.838% to 0.978%, at most 1.459% with the top's worst
+cell). Mutants 12 and 14, the open clock gates, survive as before, and the
+check's proof settled mutant 28 as equivalent in this run (``runs/mutants.rst``).
+The deck drew its own 305 windows; the further draws are given below.
+
+The own checks' figures are those of ``doc/integration.rst``: flat timing
++15.5 ps setup at SS and +9.9 ps hold at FF, the bank's drop 0.759% and
+0.684%, the top's cells 0.481% and 0.484%, every chain shifted, and the
+thin-stack case rejected at 1.831%.
+
+``signoff run --release`` of each level followed in the same build, with
+its own ``--out`` (``-j 6``; the top's ran beside the end of the whole run,
+72 minutes)::
+
+    SIGNOFF PASS amu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    FAIL  ir           0 of 2 items passed, 1284 s
+            fail drop/VDD: 3.0023 % (at most 1.5), 21 mV at u_bank0 (84.723, 339.477) [open: tool: ...]
+            fail drop/VSS: 3.3416 % (at most 1.5), 23.4 mV at u_bank2 (299.925, 209.223) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 2988 s
+    PASS  drc          3 of 3 items passed, 3560 s
+    PASS  sdc          20 of 20 items passed, 4079 s
+    SIGNOFF FAIL amu_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars the open ir row fails, and nothing else does: the
+other 29 checks pass with the same figures as the whole run, but for the
+mutants check, whose proof ran out of time on mutant 28 this time (27 of 30,
+against the bar of 26). The bank passes under the release bars as well.
+
+Two more draws of the deck's windows were made on the release layout in the
+same build: the bank's with ``--seed 1`` and ``--seed 2`` (36 windows each,
+``signoff run signoff/amu_bank.toml --only drc --seed N``), both passing,
+and the top's with ``--seed 1`` (another 305 windows, 34 minutes), passing too.
