@@ -172,8 +172,17 @@ measure-ir-thin-stacks:
 	$(call measure_reject,$(call judge_fed,$(THIN_DIR),$(THIN_INSTANCE)),top_thin_stacks,IR drop on VSS)
 
 # where the hold repair's buffers end, the scan hops by leaf net of the clock tree, and the scan wire (not judged)
+# Each level's scan hops are then classed by where their clock paths part, and timed at the fast
+# corner with the hold buffers taken out.
+HOLD_PREFIX := hold
+hold_classes = mkdir -p $(MEASURE_DIR)/$(3); $(1) MEASURE_ODB=$(2) HOLD_PREFIX=$(HOLD_PREFIX) HOLD_REPORT=$(MEASURE_DIR)/$(3)/hold_classes.txt \
+  $(PNR) -exit -no_splash -threads $(MEASURE_THREADS) $(MEASURE_SCRIPTS)/hold_classes.tcl > $(MEASURE_DIR)/$(3)/hold_classes.log 2>&1 \
+  || { tail -5 $(MEASURE_DIR)/$(3)/hold_classes.log; exit 1; }; cat $(MEASURE_DIR)/$(3)/hold_classes.txt
+
 measure-hold:
-	$(call measure_need,$(BANK_DIR)/final.v $(TOP_DIR)/final.v)
+	$(call measure_need,$(BANK_DIR)/final.v $(TOP_DIR)/final.v $(BANK_DIR)/final.odb $(MEASURE_TOP_ODB))
 	$(PYTHON) $(MEASURE_SCRIPTS)/hold_sinks.py --netlist $(BANK_DIR)/final.v
 	$(PYTHON) $(MEASURE_SCRIPTS)/hold_sinks.py --netlist $(TOP_DIR)/final.v
 	@set -o pipefail; MEASURE_ODB=$(MEASURE_TOP_ODB) $(PNR) -exit -no_splash -threads 1 $(MEASURE_SCRIPTS)/scan_wire.tcl 2>&1 | grep -E '^scan hops|rror'
+	@echo "amu_bank"; $(call hold_classes,$(bank_env),$(BANK_DIR)/final.odb,amu_bank)
+	@echo "amu_top"; $(call hold_classes,$(top_env),$(MEASURE_TOP_ODB),amu_top)
