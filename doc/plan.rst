@@ -786,8 +786,9 @@ modes.
 
 Clock gates are instances of ``amu_clock_gate``, which wraps the kit's
 ``ICGx1_ASAP7_75t_R``. Wide data registers that load on a valid, such as the
-payload fields of the band, queue and response registers, are gated by their
-load enable. The test enable (``SE``) of every gate is driven by ``scan_en``, so
+words of the beat register, the hold buffer, the lane queues and the response
+queues, are gated by their load enable. The band and trunk registers load at
+every edge and are not gated. The test enable (``SE``) of every gate is driven by ``scan_en``, so
 every gated clock runs during shift.
 
 With ``scan_en`` low, a gate passes the rising edge of ``clk`` that ends a cycle
@@ -892,17 +893,11 @@ Scan
 ====
 
 The design is full scan with mux-D scan flops, shifted at 100 MHz with
-``scan_en`` held high. Each bank has four chains, stitched by location after its
-first global placement. The spine has 16 chains of its own, so that a pattern
-needs no more shift cycles than the longest chain holds. They are stitched in
-the top after its first global placement, each chain in a strip of the spine
-from west to east, north through the west half of its strip and back south
-through the east half. Once the clock tree is built, each chain is ordered again
-within tiles of 3 um along its path, and within a tile the flops of one leaf
-net of the tree follow one another. The first and the last flop of each chain
-keep their places, so the paths from and to the scan ports stay as stitched. A hop between flops of one leaf net needs
-no hold buffer, and one between two leaf nets needs buffers for the skew
-between them. The top passes each bank's chains through to its own pins.
+``scan_en`` held high. The test enable of every clock gate is driven by
+``scan_en``, so every gated clock runs during shift. Each bank has four chains,
+stitched by location after its first global placement, and the top passes each
+bank's chains through to its own pins. The spine has 16 chains of its own, so
+that a pattern needs no more shift cycles than the longest chain holds.
 
 .. list-table::
    :header-rows: 1
@@ -918,10 +913,46 @@ between them. The top passes each bank's chains through to its own pins.
      - Chains 0 to 3 of bank *k* (``u_bank``\ *k*)
      - 558 (chain 0) and 557
 
-The flops of a chain do not all belong to one leaf net, because most of the
-spine's registers sit behind one of 72 clock gates, each with its own subtree,
-and the flops of neighbouring registers behind different gates lie side by
-side. Only registers behind one gate can share a leaf net.
+A scan hop is a hold path of its own, from one flop's ``QN`` to the next
+flop's ``SI``, with no logic between. Against it stand the hold uncertainty, the
+skew between the two flops' clock arrivals, and the 5% derate of both clock
+paths below the point where they part. Two flops on one leaf net part at the
+leaf buffer and need no hold buffer. Two flops behind one clock gate part
+within that gate's subtree, about one buffer above each leaf, and the derate
+costs about 4 ps at the fast corner. Two flops behind different gates part
+above the gates, about six buffers above each leaf, and the derate costs about
+19 ps. The hop's own delay covers that in most cases, but not with the margin
+to which the flow repairs hold, so such a hop takes one or two buffers.
+
+The spine's chains therefore follow the clock structure. Its scan flops are
+divided into segments: the registers behind each of the 72 clock gates form one
+segment, and the ungated flops form one segment for each square tile of 50 um
+that holds some. After the first global placement the segments are put in order
+from the scan input ports, each time the segment whose centre is nearest to the
+last flop taken, and the flops of each segment are taken nearest first as well.
+This sequence is cut into the 16 chains, 1,583 or 1,582 flops each. A cut may
+divide a segment between two neighbouring chains, but no chain visits a segment
+twice, so a chain changes clock gate only between its segments, about six
+times.
+
+Once the tree is built, each chain is ordered again within each of its
+segments, leaf net by leaf net. The next leaf net is the one with the flop
+nearest to the flop before, its flops are taken nearest first, and that path is
+shortened by reversing any stretch of it that makes it shorter (2-opt). The
+first and the last flop of each chain keep their places, so the paths from and
+to the scan ports stay as stitched. A chain then changes leaf net about once
+for every 12 flops, and every such hop within a segment stays inside one gate's
+subtree.
+
+The price is scan wire. The registers of a queue are placed bit by bit, so the
+entries behind up to ten gates lie interleaved, and the flops behind one gate
+are spread over the whole queue. A hop between two of them is about three times
+as long as one between neighbouring flops, and the chains hold about 1.6 times
+the scan wire of a stitch by location alone.
+
+The chains have no lockup latch. About 80 hops join two segments behind
+different gates, or a gated and an ungated segment, and they took about one
+hold buffer each, so a latch would not save cells.
 
 In the RTL the scan outputs of both levels are tied low and the top wires the
 bank chains through. The chains exist only in the netlist after stitching, and

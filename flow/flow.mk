@@ -290,7 +290,8 @@ check-floorplan: $(BANK_DIR)/4_place.def
 	  fi
 
 # The bad cases mirror u_bank0 north to south, which turns its pins from band A to the outline,
-# and widen the notch to half the die.
+# widen the notch to half the die, and swap the clocks of two flops behind different gates, which
+# splits their gates' runs in the chains.
 check-floorplan-top: $(TOP_DIR)/4_place.def
 	$(call check_floorplan,$<,amu_top,$(TOP_LEFS))
 	@mkdir -p $(TOP_DIR)/logs
@@ -309,6 +310,14 @@ check-floorplan-top: $(TOP_DIR)/4_place.def
 	    echo "notch of half the width: rejected, as it must be"; \
 	  else \
 	    echo "notch of half the width was not rejected by the outline check"; exit 1; \
+	  fi
+	@$(PYTHON) tests/cases/swap_clock_pins.py --def $< --out $(TOP_DIR)/logs/clock_pins_swapped.def
+	@$(call check_floorplan,$(TOP_DIR)/logs/clock_pins_swapped.def,amu_top,$(TOP_LEFS)) > $(TOP_DIR)/logs/check_floorplan_clock.log 2>&1; \
+	  grep "scan chains" $(TOP_DIR)/logs/check_floorplan_clock.log; \
+	  if grep -q "^FAIL scan chains" $(TOP_DIR)/logs/check_floorplan_clock.log; then \
+	    echo "two flops of different clock gates swapped: rejected, as it must be"; \
+	  else \
+	    echo "two flops of different clock gates swapped were not rejected by the scan check"; exit 1; \
 	  fi
 
 clean-layout:

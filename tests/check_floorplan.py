@@ -390,6 +390,14 @@ class Checker:
                     owner_of[net] = (owner, pin)
         return owner_of
 
+    def clock_gate(self, net, driver):
+        """The clock gate that drives a clock net, before the tree is built, or None."""
+        owner, _ = driver.get(net, (None, None))
+        component = self.layout.components.get(owner)
+        if component and component["master"].startswith("ICG"):
+            return owner
+        return None
+
     def check_scan(self):
         if "scan_chains" not in self.settings:
             return
@@ -433,6 +441,7 @@ class Checker:
         lengths = []
         hops = []
         centers = []
+        runs = {}
         for chain in range(chains):
             head = ("PIN", f"{scan_in}[{chain}]")
             order = []
@@ -454,18 +463,31 @@ class Checker:
             hops.extend(steps)
             lengths.append(len(order))
             centers.append(sum(x for x, _ in points) / len(points))
+            gates = [self.clock_gate(net_of.get((name, "CLK")), driver) for name in order]
+            for index, gate in enumerate(gates):
+                if gate is not None and (index == 0 or gates[index - 1] != gate):
+                    runs.setdefault(gate, []).append(chain)
         missing = flops - placed
         if missing:
             faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
         if lengths and max(lengths) - min(lengths) > 1:
             faults.append(f"chains are unbalanced: {lengths}")
-        if centers != sorted(centers):
-            faults.append("chains do not follow their strips from west to east")
+        if "scan_segment_tile" in self.settings:
+            for gate, visits in sorted(runs.items()):
+                if len(visits) != len(set(visits)):
+                    faults.append(f"the flops behind {gate} are split into {len(visits)} runs in {len(set(visits))} chains")
+                elif len(visits) > 2:
+                    faults.append(f"the flops behind {gate} lie in {len(visits)} chains")
+            summary = f", {len(runs)} clock gates in {sum(len(visits) for visits in runs.values())} runs"
+        else:
+            summary = ""
+            if centers != sorted(centers):
+                faults.append("chains do not follow their strips from west to east")
         mean = sum(hops) / len(hops) / self.micron if hops else 0.0
         limit = float(self.setting("scan_hop_limit"))
         if mean > limit:
             faults.append(f"mean hop {mean:.2f} um is over {limit} um, so the order does not follow the placement")
-        self.report("scan chains", faults, f"{len(lengths)} chains of {lengths} flops, mean hop {mean:.2f} um")
+        self.report("scan chains", faults, f"{len(lengths)} chains of {lengths} flops, mean hop {mean:.2f} um{summary}")
         self.check_scan_enable(flops, net_of)
 
     def check_scan_enable(self, flops, net_of):

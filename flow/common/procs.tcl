@@ -335,12 +335,44 @@ proc port_net {block port} {
   return $net
 }
 
-# Chains take equal shares of the flops in strips from west to east. Each runs north through the west
-# half of its strip and back south through the east half, so it starts and ends near its own ports.
 # SDFH gives only QN, so every stage inverts what it passes on. The chain file marks the flops that
 # hold the complement of the bit shifted in, and the scan output gives the last one's complement.
-proc stitch_scan_chains {chains in_port out_port band chain_file} {
+proc connect_chain {chain order in_port out_port out {segments {}}} {
   set block [ord::get_db_block]
+  set previous [port_net $block [lindex [port_bits $in_port] $chain]]
+  set position 0
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
+      $qn connect $previous
+    }
+    set row [list $chain $position [string map {\\ ""} [$inst getName]] [expr {$position % 2}]]
+    if {[dict size $segments]} {
+      lappend row [dict get $segments $inst]
+    }
+    puts $out [join $row \t]
+    incr position
+  }
+  set bterm [$block findBTerm [lindex [port_bits $out_port] $chain]]
+  set tied [$bterm getNet]
+  if {$tied ne "NULL"} {
+    $bterm disconnect
+    release_tie $tied
+  }
+  $bterm connect $previous
+  puts "scan: chain $chain has $position flops"
+}
+
+# Chains take equal shares of the flops in strips from west to east. Each runs north through the west
+# half of its strip and back south through the east half, so it starts and ends near its own ports.
+proc stitch_scan_chains {chains in_port out_port band chain_file} {
   set band [dbu $band]
   set keyed {}
   foreach inst [scan_flops] {
@@ -358,97 +390,222 @@ proc stitch_scan_chains {chains in_port out_port band chain_file} {
     incr first $count
     set half [expr {$count / 2}]
     set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] [serpentine [lrange $strip $half end] $band 0]]
-    set previous [port_net $block [lindex [port_bits $in_port] $chain]]
-    set position 0
-    foreach inst $order {
-      set si [$inst findITerm SI]
-      if {[$si getNet] ne "NULL"} {
-        $si disconnect
-      }
-      $si connect $previous
-      set qn [$inst findITerm QN]
-      set previous [$qn getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
-        $qn connect $previous
-      }
-      puts $out "$chain\t$position\t[string map {\\ ""} [$inst getName]]\t[expr {$position % 2}]"
-      incr position
-    }
-    set bterm [$block findBTerm [lindex [port_bits $out_port] $chain]]
-    set tied [$bterm getNet]
-    if {$tied ne "NULL"} {
-      $bterm disconnect
-      release_tie $tied
-    }
-    $bterm connect $previous
-    puts "scan: chain $chain has $position flops"
+    connect_chain $chain $order $in_port $out_port $out
   }
   close $out
 }
 
-# Once the tree is built, each chain visits its flops tile by tile, in tiles of rows along its own
-# path, and within a tile the flops of one leaf net of the tree one after another. A hop between
-# two leaves needs hold buffers for the skew between them, and a hop within one needs none.
-proc order_chains_by_leaf {chains tile placed_file chain_file} {
+# the clock gate that drives a flop's clock net, or ungated
+proc clock_gate_of {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [string map {\\ ""} [[$driver getInst] getName]]
+  }
+  return ungated
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# flops taken nearest first from a point, which ends at the last one
+proc nearest_first {flops here_name} {
+  upvar $here_name here
+  set order [nearest_items [lmap inst $flops { list $inst {*}[instance_center $inst] }] $here]
+  set here [lrange [lindex $order end] 1 2]
+  lmap item $order { lindex $item 0 }
+}
+
+# A hop between flops behind two clock gates needs hold buffers for the derate of both clock paths
+# below the point where they part, high in the tree. The flops behind each gate therefore form one
+# segment, and the ungated flops one segment per square tile. Segments are taken nearest first from
+# the scan input ports, and so are the flops within each, and the sequence is cut into equal chains,
+# so that a chain changes gate only between its segments.
+proc stitch_chains_by_segment {chains in_port out_port tile chain_file} {
+  set block [ord::get_db_block]
+  set tile [dbu $tile]
+  set members {}
+  set segments {}
+  foreach inst [scan_flops] {
+    set gate [clock_gate_of $inst]
+    if {$gate eq "ungated"} {
+      lassign [instance_center $inst] x y
+      set gate "tile_[expr {$x / $tile}]_[expr {$y / $tile}]"
+    }
+    dict lappend members $gate $inst
+    dict set segments $inst $gate
+  }
+  set centres {}
+  dict for {segment flops} $members {
+    set x 0
+    set y 0
+    foreach inst $flops {
+      lassign [instance_center $inst] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    dict set centres $segment [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+  }
+
+  set pin [[lindex [[$block findBTerm [lindex [port_bits $in_port] 0]] getBPins] 0] getBBox]
+  set here [list [$pin xMin] [$pin yMin]]
+  set flops {}
+  while {[dict size $centres]} {
+    set nearest ""
+    dict for {segment centre} $centres {
+      set gap [distance $here $centre]
+      if {$nearest eq "" || $gap < $best} {
+        set nearest $segment
+        set best $gap
+      }
+    }
+    lappend flops {*}[nearest_first [dict get $members $nearest] here]
+    dict unset centres $nearest
+  }
+
+  set total [llength $flops]
+  set out [open $chain_file w]
+  puts $out "chain\tposition\tinstance\tinverted\tsegment"
+  set first 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set count [expr {$total / $chains + ($chain < $total % $chains)}]
+    connect_chain $chain [lrange $flops $first [expr {$first + $count - 1}]] $in_port $out_port $out $segments
+    incr first $count
+  }
+  close $out
+  puts "scan: [dict size $members] segments in $chains chains"
+}
+
+# 2-opt on an open path of items {name x y} from a fixed point: a stretch is turned round wherever
+# that shortens the path
+proc shorten_path {items start} {
+  set points [concat [list [list "" {*}$start]] $items]
+  set count [llength $points]
+  set last [expr {$count - 1}]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 1} {$i < $last} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] - ax ay
+      lassign [lindex $points $i] - bx by
+      for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
+        lassign [lindex $points $j] - cx cy
+        set before [expr {abs($bx - $ax) + abs($by - $ay)}]
+        set after [expr {abs($cx - $ax) + abs($cy - $ay)}]
+        if {$j < $count - 1} {
+          lassign [lindex $points [expr {$j + 1}]] - dx dy
+          incr before [expr {abs($dx - $cx) + abs($dy - $cy)}]
+          incr after [expr {abs($dx - $bx) + abs($dy - $by)}]
+        }
+        if {$after < $before} {
+          set points [concat [lrange $points 0 [expr {$i - 1}]] [lreverse [lrange $points $i $j]] \
+            [lrange $points [expr {$j + 1}] end]]
+          set improved 1
+          lassign [lindex $points $i] - bx by
+        }
+      }
+    }
+  }
+  lrange $points 1 end
+}
+
+# items {name x y} taken nearest first from a point
+proc nearest_items {items start} {
+  set order {}
+  lassign $start x y
+  while {[llength $items]} {
+    set best -1
+    set index 0
+    foreach item $items {
+      set gap [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$best < 0 || $gap < $best} {
+        set best $gap
+        set pick $index
+      }
+      incr index
+    }
+    set item [lindex $items $pick]
+    lappend order $item
+    lassign $item - x y
+    set items [lreplace $items $pick $pick]
+  }
+  return $order
+}
+
+# Once the tree is built, each chain visits the flops of each of its segments leaf net by leaf net:
+# next the leaf with the flop nearest to the one before, and within a leaf the nearest flop first,
+# with the path then shortened by 2-opt. A hop within one leaf net needs no hold buffer, and one
+# between two leaves of a segment stays below its clock gate.
+proc order_segments_by_leaf {chains placed_file chain_file} {
   set block [ord::get_db_block]
   set by_name {}
   foreach inst [scan_flops] {
     dict set by_name [string map {\\ ""} [$inst getName]] $inst
   }
   set order {}
+  set segments {}
   set in [open $placed_file]
   gets $in
   while {[gets $in line] >= 0} {
-    lassign [split $line \t] chain position name
-    dict lappend order $chain [dict get $by_name $name]
+    lassign [split $line \t] chain position name inverted segment
+    set inst [dict get $by_name $name]
+    dict lappend order $chain $inst
+    dict set segments $inst $segment
   }
   close $in
 
-  set tile [dbu $tile]
   set out [open $chain_file w]
-  puts $out "chain\tposition\tinstance\tinverted"
+  puts $out "chain\tposition\tinstance\tinverted\tsegment"
+  set leaf_hops 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set stitched [dict get $order $chain]
-    set half [expr {[llength $stitched] / 2}]
-    set visit {}
-    foreach part [list [lrange $stitched 0 [expr {$half - 1}]] [lrange $stitched $half end]] up {1 0} {
-      set tiles {}
-      foreach inst $part {
-        lassign [instance_center $inst] x y
-        dict lappend tiles [expr {$y / $tile}] $inst
-      }
-      set keys [lsort -integer [dict keys $tiles]]
-      if {!$up} {
-        set keys [lreverse $keys]
-      }
-      foreach key $keys {
-        set leaves {}
-        foreach inst [dict get $tiles $key] {
-          dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
-        }
-        foreach members [dict values $leaves] {
-          lappend visit {*}$members
-        }
-      }
-    }
 
     # The first and last flops keep their places, so that the scan ports' paths stay as they are.
     # Repair may share those paths with functional logic, such as an inverter that drives a
     # response port and the scan output alike.
     set first [lindex $stitched 0]
     set last [lindex $stitched end]
-    set visit [concat [list $first] [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $visit $first] $last] \
-      [list $last]]
+    set runs {}
+    foreach inst [lrange $stitched 1 end-1] {
+      dict lappend runs [dict get $segments $inst] $inst
+    }
+    set here [instance_center $first]
+    set visit [list $first]
+    dict for {segment flops} $runs {
+      set leaves {}
+      foreach inst $flops {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[instance_center $inst]]
+      }
+      while {[dict size $leaves]} {
+        lassign $here x y
+        set best -1
+        dict for {leaf members} $leaves {
+          foreach item $members {
+            set gap [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$best < 0 || $gap < $best} {
+              set best $gap
+              set nearest $leaf
+            }
+          }
+        }
+        set path [shorten_path [nearest_items [dict get $leaves $nearest] $here] $here]
+        lappend visit {*}[lmap item $path { lindex $item 0 }]
+        set here [lrange [lindex $path end] 1 2]
+        dict unset leaves $nearest
+        incr leaf_hops
+      }
+    }
+    lappend visit $last
 
-    set previous [[[lindex $stitched 0] findITerm SI] getNet]
+    set previous [[$first findITerm SI] getNet]
     set position 0
     foreach inst $visit {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
       set previous [[$inst findITerm QN] getNet]
-      puts $out "$chain\t$position\t[string map {\\ ""} [$inst getName]]\t[expr {$position % 2}]"
+      puts $out [join [list $chain $position [string map {\\ ""} [$inst getName]] [expr {$position % 2}] \
+        [dict get $segments $inst]] \t]
       incr position
     }
   }
@@ -471,7 +628,7 @@ proc order_chains_by_leaf {chains tile placed_file chain_file} {
       }
     }
   }
-  puts "scan: chains ordered by leaf net in tiles of [microns $tile] um, $removed idle repeaters removed"
+  puts "scan: chains ordered by leaf net within their segments, $leaf_hops leaf runs, $removed idle repeaters removed"
 }
 
 # drop a constant net and its tie cell once nothing reads it

@@ -12,8 +12,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_sink_cluster -sink_clustering_max_diameter $clock_sink_diameter \
   -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
-order_chains_by_leaf $scan_chains $scan_leaf_tile $::env(RESULTS_DIR)/scan_chains.tsv \
-  $::env(RESULTS_DIR)/scan_chains_cts.tsv
+order_segments_by_leaf $scan_chains $::env(RESULTS_DIR)/scan_chains.tsv $::env(RESULTS_DIR)/scan_chains_cts.tsv
 
 # port budgets against the tree
 estimate_parasitics -placement

@@ -49,7 +49,7 @@ proc trace_back {net} {
     if {[$inst findITerm SI] ne "NULL"} {
       return [list $inst $holds $buffers]
     }
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       return [list logic $holds $buffers]
     }
     if {[string match ${prefix}* [$inst getName]]} {
