@@ -925,34 +925,33 @@ above the gates, about six buffers above each leaf, and the derate costs about
 to which the flow repairs hold, so such a hop takes one or two buffers.
 
 The spine's chains therefore follow the clock structure. Its scan flops are
-divided into segments: the registers behind each of the 72 clock gates form one
-segment, and the ungated flops form one segment for each square tile of 50 um
-that holds some. After the first global placement the segments are put in order
-from the scan input ports, each time the segment whose centre is nearest to the
-last flop taken, and the flops of each segment are taken nearest first as well.
-This sequence is cut into the 16 chains, 1,583 or 1,582 flops each. A cut may
-divide a segment between two neighbouring chains, but no chain visits a segment
-twice, so a chain changes clock gate only between its segments, about six
-times.
+divided into segments: the flops behind one clock gate within a square tile of
+20 um form a segment, and the ungated flops, which share the root's tree, one
+segment for each tile of 50 um. After the first global placement the segments
+are put in order from the scan input ports, each time the segment whose centre
+is nearest to the last flop taken, and the flops of each segment are taken
+nearest first as well. This sequence is cut into the 16 chains, 1,583 or 1,582
+flops each. A chain changes clock gate only between segments, at about one hop
+in ten.
 
 Once the tree is built, each chain is ordered again within each of its
 segments, leaf net by leaf net. The next leaf net is the one with the flop
 nearest to the flop before, its flops are taken nearest first, and that path is
 shortened by reversing any stretch of it that makes it shorter (2-opt). The
 first and the last flop of each chain keep their places, so the paths from and
-to the scan ports stay as stitched. A chain then changes leaf net about once
-for every 12 flops, and every such hop within a segment stays inside one gate's
-subtree.
+to the scan ports stay as stitched. Every hop within a segment then stays
+inside one gate's subtree, and most stay on one leaf net.
 
-The price is scan wire. The registers of a queue are placed bit by bit, so the
-entries behind up to ten gates lie interleaved, and the flops behind one gate
-are spread over the whole queue. A hop between two of them is about three times
-as long as one between neighbouring flops, and the chains hold about 1.6 times
-the scan wire of a stitch by location alone.
+The tile of a gate's segment is a compromise. The registers of a queue are
+placed bit by bit, so the entries behind up to ten gates lie interleaved, and
+the flops behind one gate are spread over the whole queue. Segments of whole
+gates left one change of gate for every 300 flops but gave 1.6 times the scan
+wire of a stitch by location, and tiles of 20 um give about 1.2 times for one
+change of gate in ten hops, each of which takes about one hold buffer. The
+floorplan check holds the share of hops that change gate to at most 15%.
 
-The chains have no lockup latch. About 80 hops join two segments behind
-different gates, or a gated and an ungated segment, and they took about one
-hold buffer each, so a latch would not save cells.
+The chains have no lockup latch. A hop between two gates takes about one hold
+buffer, and a latch in its place is one cell as well.
 
 In the RTL the scan outputs of both levels are tied low and the top wires the
 bank chains through. The chains exist only in the netlist after stitching, and

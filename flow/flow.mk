@@ -290,8 +290,8 @@ check-floorplan: $(BANK_DIR)/4_place.def
 	  fi
 
 # The bad cases mirror u_bank0 north to south, which turns its pins from band A to the outline,
-# widen the notch to half the die, and swap the clocks of two flops behind different gates, which
-# splits their gates' runs in the chains.
+# widen the notch to half the die, and deal the gated flops' clock pins out again among the gates,
+# so that most scan hops change gate.
 check-floorplan-top: $(TOP_DIR)/4_place.def
 	$(call check_floorplan,$<,amu_top,$(TOP_LEFS))
 	@mkdir -p $(TOP_DIR)/logs
@@ -311,13 +311,13 @@ check-floorplan-top: $(TOP_DIR)/4_place.def
 	  else \
 	    echo "notch of half the width was not rejected by the outline check"; exit 1; \
 	  fi
-	@$(PYTHON) tests/cases/swap_clock_pins.py --def $< --out $(TOP_DIR)/logs/clock_pins_swapped.def
-	@$(call check_floorplan,$(TOP_DIR)/logs/clock_pins_swapped.def,amu_top,$(TOP_LEFS)) > $(TOP_DIR)/logs/check_floorplan_clock.log 2>&1; \
+	@$(PYTHON) tests/cases/mix_clock_pins.py --def $< --out $(TOP_DIR)/logs/clock_pins_mixed.def
+	@$(call check_floorplan,$(TOP_DIR)/logs/clock_pins_mixed.def,amu_top,$(TOP_LEFS)) > $(TOP_DIR)/logs/check_floorplan_clock.log 2>&1; \
 	  grep "scan chains" $(TOP_DIR)/logs/check_floorplan_clock.log; \
 	  if grep -q "^FAIL scan chains" $(TOP_DIR)/logs/check_floorplan_clock.log; then \
-	    echo "two flops of different clock gates swapped: rejected, as it must be"; \
+	    echo "gated flops dealt out among the gates: rejected, as it must be"; \
 	  else \
-	    echo "two flops of different clock gates swapped were not rejected by the scan check"; exit 1; \
+	    echo "gated flops dealt out among the gates were not rejected by the scan check"; exit 1; \
 	  fi
 
 clean-layout:

@@ -391,7 +391,7 @@ class Checker:
         return owner_of
 
     def clock_gate(self, net, driver):
-        """The clock gate that drives a clock net, before the tree is built, or None."""
+        """The clock gate that drives a clock net before the tree is built, or None for the root."""
         owner, _ = driver.get(net, (None, None))
         component = self.layout.components.get(owner)
         if component and component["master"].startswith("ICG"):
@@ -441,7 +441,7 @@ class Checker:
         lengths = []
         hops = []
         centers = []
-        runs = {}
+        changes = 0
         for chain in range(chains):
             head = ("PIN", f"{scan_in}[{chain}]")
             order = []
@@ -464,21 +464,18 @@ class Checker:
             lengths.append(len(order))
             centers.append(sum(x for x, _ in points) / len(points))
             gates = [self.clock_gate(net_of.get((name, "CLK")), driver) for name in order]
-            for index, gate in enumerate(gates):
-                if gate is not None and (index == 0 or gates[index - 1] != gate):
-                    runs.setdefault(gate, []).append(chain)
+            changes += sum(1 for before, after in zip(gates, gates[1:]) if before != after)
         missing = flops - placed
         if missing:
             faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
         if lengths and max(lengths) - min(lengths) > 1:
             faults.append(f"chains are unbalanced: {lengths}")
-        if "scan_segment_tile" in self.settings:
-            for gate, visits in sorted(runs.items()):
-                if len(visits) != len(set(visits)):
-                    faults.append(f"the flops behind {gate} are split into {len(visits)} runs in {len(set(visits))} chains")
-                elif len(visits) > 2:
-                    faults.append(f"the flops behind {gate} lie in {len(visits)} chains")
-            summary = f", {len(runs)} clock gates in {sum(len(visits) for visits in runs.values())} runs"
+        if "scan_gate_change_share" in self.settings:
+            share = changes / len(hops) if hops else 0.0
+            limit = float(self.setting("scan_gate_change_share"))
+            if share > limit:
+                faults.append(f"{changes} of {len(hops)} hops change clock gate ({share:.1%}), over {limit:.0%}")
+            summary = f", {changes} hops change clock gate ({share:.1%})"
         else:
             summary = ""
             if centers != sorted(centers):

@@ -417,20 +417,23 @@ proc nearest_first {flops here_name} {
 }
 
 # A hop between flops behind two clock gates needs hold buffers for the derate of both clock paths
-# below the point where they part, high in the tree. The flops behind each gate therefore form one
-# segment, and the ungated flops one segment per square tile. Segments are taken nearest first from
-# the scan input ports, and so are the flops within each, and the sequence is cut into equal chains,
-# so that a chain changes gate only between its segments.
-proc stitch_chains_by_segment {chains in_port out_port tile chain_file} {
+# below the point where they part, high in the tree. The flops behind each gate in one square tile
+# therefore form a segment, and the ungated flops one segment per larger tile. Segments are taken
+# nearest first from the scan input ports, and so are the flops within each, and the sequence is
+# cut into equal chains, so that a chain changes gate only between its segments.
+proc stitch_chains_by_segment {chains in_port out_port tile gate_tile chain_file} {
   set block [ord::get_db_block]
   set tile [dbu $tile]
+  set gate_tile [dbu $gate_tile]
   set members {}
   set segments {}
   foreach inst [scan_flops] {
     set gate [clock_gate_of $inst]
+    lassign [instance_center $inst] x y
     if {$gate eq "ungated"} {
-      lassign [instance_center $inst] x y
       set gate "tile_[expr {$x / $tile}]_[expr {$y / $tile}]"
+    } else {
+      set gate "${gate}_tile_[expr {$x / $gate_tile}]_[expr {$y / $gate_tile}]"
     }
     dict lappend members $gate $inst
     dict set segments $inst $gate

@@ -6,7 +6,8 @@ run_hook place
 
 # first placement, for the scan order
 global_placement -density $place_density
-stitch_chains_by_segment $scan_chains $scan_in_port $scan_out_port $scan_segment_tile $::env(RESULTS_DIR)/scan_chains.tsv
+stitch_chains_by_segment $scan_chains $scan_in_port $scan_out_port $scan_segment_tile $scan_gate_tile \
+  $::env(RESULTS_DIR)/scan_chains.tsv
 
 # port buffers
 # Repair had buffered most ports, but 66 inputs still met logic straight. The ports are buffered once
