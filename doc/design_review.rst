@@ -291,7 +291,7 @@ The protocol models, checked after the second review, found two more faults.
      - ``+test=scopes``, as for case 3 of the second review, and the spine
        model, which shows the fault with an unordered network
 
-Later work gave four more findings. A cover whose run is still to come says so.
+Later work gave seven more findings. A cover whose run is still to come says so.
 
 .. list-table:: Later findings
    :header-rows: 1
@@ -376,3 +376,84 @@ Later work gave four more findings. A cover whose run is still to come says so.
        gives 22.7 ohm a stack and 1.831%.
      - ``make measure-top`` (the case ``top_thin_stacks``, rejected) in ``make
        signoff`` at 95b9c2e; ``runs/top_closure.rst``
+   * - 7
+     - Nearly a quarter of the top's cells were hold buffers (26,226 of
+       112,081 at 95b9c2e). The chains ran in strips by location, while the
+       registers of the spine's 72 clock gates lie side by side, so 14,072 of
+       25,297 scan hops joined flops behind two different gates. Their clock
+       paths part at the root tree, and the 5% derate below that point costs
+       a median 18.8 ps at the fast corner, so those hops took 20,140 hold
+       buffers.
+     - moderate
+     - The spine's chains are stitched from segments of one gate's flops in
+       tiles of 20 um and ordered leaf by leaf after the tree (2206922,
+       e4f1ea9); the specification's scan section was reviewed again (table
+       below).
+     - ``make measure-hold`` (release 1.0's breakdown and each trial);
+       ``make check-floorplan-top`` (share of hops that change gate);
+       ``runs/scan_stitch.rst``
+
+The changed scan section was reviewed before its first trial, by a reviewer
+who had no part in it and worked from the requirements, the specification and
+release 1.0's layout. The figures in the failing cases are the reviewer's,
+computed on release 1.0's placement.
+
+.. list-table:: Review of the scan stitch
+   :header-rows: 1
+   :widths: 4 32 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Segments of whole clock gates: the entries behind up to ten gates lie
+       interleaved bit by bit, so the flops of one gate are spread over the
+       whole queue. On release 1.0's placement the chains would hold 138.8 mm
+       of scan wire after the leaf order, and no order less than 86.6 mm,
+       against the 77.9 mm allowed (1.25 times 62.3 mm).
+     - serious
+     - The first trials confirmed it (108.9 mm, 101.7 mm and 98.7 mm). Each
+       gate's flops are cut into segments by tiles of 20 um (e4f1ea9): 74.2 mm,
+       with 3,049 hold buffers on scan hops.
+     - ``make measure-hold``; ``runs/scan_stitch.rst`` (trials T1 to T4)
+   * - 2
+     - Each segment's serpentine ran north only, so every step to the next
+       segment, which overlaps it, went back south. The placed chains had a
+       mean hop of 10.06 um against the floorplan check's 8.0 um, and the
+       check's rule that chains follow strips from west to east failed.
+     - serious
+     - The flops of each segment are taken nearest first from the flop before
+       (2206922). For the top, the strip rule is replaced by the share of hops
+       that change clock gate, at most 15% (e4f1ea9).
+     - ``make check-floorplan-top``: mean hop 3.05 um and 9.3% of hops
+       changing gate on trial T4, and the bad case with the gated flops' clock
+       pins dealt out again (80.4%) rejected
+   * - 3
+     - A chain's ends fall where the cuts land, not near its ports. The
+       longest wire from a scan input port to the first flop grew from 229 um
+       to 423 um, and these paths carry the port budgets in the functional
+       mode.
+     - minor
+     - None. The paths are timed in both modes; trial T4 has at most 415 um
+       and 349 um.
+     - The sign-off's slack check of the top; ``runs/scan_stitch.rst``
+   * - 4
+     - The section said that two flops behind different gates part about
+       twelve buffers above the leaves and that the hop's delay does not cover
+       the derate. The twelve count both paths, and the median slack before
+       repair is +8.1 ps, with 1,662 of 14,072 hops below 0 ps: the buffers
+       come from the margins to which the flow repairs.
+     - minor
+     - The text now gives about six buffers above each leaf and the margins
+       as the cause (2206922).
+     - ``make measure-hold``; ``runs/scan_stitch.rst``
+   * - 5
+     - The clocking section called the band registers' payload fields gated.
+       ``band_word`` and ``trunk_word`` (3,576 flops) load at every edge and
+       have no gate.
+     - minor
+     - The text now names the gated registers and says that the band and
+       trunk registers are not gated (2206922).
+     - ``make measure-hold`` (4,661 ungated flops at the top)

@@ -27,9 +27,9 @@ column give the paths and the reasons.
      - Placement
      - -90.2
      - -971.4
-     - 
+     -
      - 0
-     - 
+     -
      - 16,092
      - `top_place <top_place.rst>`_
    * - amu_top
@@ -37,19 +37,19 @@ column give the paths and the reasons.
      - Placement
      - -97.0
      - -2,267.7
-     - 
+     -
      - 0
-     - 
-     - 
+     -
+     -
      - `top_place <top_place.rst>`_
    * - amu_top
      - Same, spine ``SE`` loads shared out to tile drivers
      - Placement
      - -17.0
      - -27.9
-     - 
+     -
      - 0
-     - 
+     -
      - 15,961
      - `top_place <top_place.rst>`_
    * - amu_top
@@ -57,19 +57,19 @@ column give the paths and the reasons.
      - Placement
      - -56.2
      - -882.5
-     - 
+     -
      - 0
-     - 
-     - 
+     -
+     -
      - `top_place <top_place.rst>`_
    * - amu_top
      - Same, placement density 0.75
      - Placement
      - +23.7
      - 0
-     - 
+     -
      - 0
-     - 
+     -
      - 15,807
      - `top_place <top_place.rst>`_
    * - amu_bank
@@ -77,9 +77,9 @@ column give the paths and the reasons.
      - Placement
      - +39.2
      - 0
-     - 
+     -
      - 0
-     - 
+     -
      - 2,131
      - `bank_route <bank_route.rst>`_
    * - amu_bank
@@ -88,8 +88,8 @@ column give the paths and the reasons.
      - +21.0
      - 0
      - +9.6
-     - 
-     - 
+     -
+     -
      - 2,338
      - `bank_route <bank_route.rst>`_
    * - amu_bank
@@ -99,7 +99,7 @@ column give the paths and the reasons.
      - 0
      - +9.2
      - 0
-     - 
+     -
      - 2,400
      - `bank_route <bank_route.rst>`_
    * - amu_bank
@@ -108,7 +108,7 @@ column give the paths and the reasons.
      - +29.0
      - 0
      - +4.4
-     - 
+     -
      - 0
      - 2,400
      - `bank_route <bank_route.rst>`_
@@ -119,8 +119,8 @@ column give the paths and the reasons.
      - 0
      - +9.2
      - 17
-     - 
-     - 
+     -
+     -
      - `bank_route <bank_route.rst>`_
    * - amu_bank
      - Same
@@ -128,9 +128,9 @@ column give the paths and the reasons.
      - +24.0
      - 0
      - +7.3
-     - 
+     -
      - 0
-     - 
+     -
      - `bank_route <bank_route.rst>`_
    * - amu_bank
      - Netlist above, now committed as c87e1a0; fill and final stage
@@ -138,7 +138,7 @@ column give the paths and the reasons.
      - +23.4
      - 0
      - +7.4
-     - 
+     -
      - 0
      - 2,348
      - `bank_signoff <bank_signoff.rst>`_
@@ -149,7 +149,7 @@ column give the paths and the reasons.
      - 0
      - +11.2
      - 7
-     - 
+     -
      - 2,376
      - `bank_signoff <bank_signoff.rst>`_
    * - amu_bank
@@ -158,7 +158,7 @@ column give the paths and the reasons.
      - +35.4
      - 0
      - +9.3
-     - 
+     -
      - 0
      - 2,376
      - `bank_signoff <bank_signoff.rst>`_
@@ -168,7 +168,7 @@ column give the paths and the reasons.
      - +35.1
      - 0
      - +9.4
-     - 
+     -
      - 0
      - 2,376
      - `bank_signoff <bank_signoff.rst>`_
@@ -178,7 +178,7 @@ column give the paths and the reasons.
      - +44.3
      - 0
      - +10.4
-     - 
+     -
      - 0
      - 2,376
      - `bank_signoff <bank_signoff.rst>`_
@@ -187,9 +187,9 @@ column give the paths and the reasons.
      - Placement
      - +53.4
      - 0
-     - 
+     -
      - 0
-     - 
+     -
      - 2,126
      - `bank_signoff <bank_signoff.rst>`_
    * - amu_bank
@@ -199,7 +199,7 @@ column give the paths and the reasons.
      - 0
      - +9.8
      - 9
-     - 
+     -
      - 2,396
      - `bank_signoff <bank_signoff.rst>`_
    * - amu_bank
@@ -208,7 +208,7 @@ column give the paths and the reasons.
      - +41.4
      - 0
      - +9.6
-     - 
+     -
      - 0
      - 2,396
      - `bank_signoff <bank_signoff.rst>`_
@@ -218,7 +218,7 @@ column give the paths and the reasons.
      - +41.3
      - 0
      - +9.8
-     - 
+     -
      - 0
      - 2,396
      - `bank_signoff <bank_signoff.rst>`_
@@ -228,8 +228,8 @@ column give the paths and the reasons.
      - +49.0
      - 0
      - +6.7
-     - 
-     - 
+     -
+     -
      - 2,396
      - `bank_signoff <bank_signoff.rst>`_
    * - amu_bank
@@ -238,7 +238,7 @@ column give the paths and the reasons.
      - +49.0
      - 0
      - +6.7
-     - 
+     -
      - 0
      - 2,396
      - `bank_signoff <bank_signoff.rst>`_
@@ -752,3 +752,83 @@ column give the paths and the reasons.
      - 0
      - 17,872
      - `top_closure <top_closure.rst>`_
+   * - amu_top
+     - T1, whole clock gates as scan segments, leaves by their centre (not kept)
+     - Global route
+     - -83.9
+     - -1,148.1
+     - +9.7
+     - 632
+     -
+     - 16,272
+     - `scan_stitch <scan_stitch.rst>`_
+   * - amu_top
+     - Same
+     - Setup and hold ECO (extracted)
+     - +14.2
+     - 0
+     - +13.7
+     -
+     - 0
+     - 16,311
+     - `scan_stitch <scan_stitch.rst>`_
+   * - amu_top
+     - T2, the next leaf by its nearest flop, 2-opt in each leaf (2206922)
+     - Global route
+     - -59.0
+     - -1,063.8
+     - +8.7
+     - 569
+     -
+     - 16,160
+     - `scan_stitch <scan_stitch.rst>`_
+   * - amu_top
+     - Same
+     - Setup and hold ECO (extracted)
+     - +16.2
+     - 0
+     - +13.8
+     -
+     - 0
+     - 16,196
+     - `scan_stitch <scan_stitch.rst>`_
+   * - amu_top
+     - T3, T2 with the leaves in a 2-opt path (not kept)
+     - Global route
+     - -118.3
+     - -451.6
+     - +6.2
+     - 500
+     -
+     - 16,141
+     - `scan_stitch <scan_stitch.rst>`_
+   * - amu_top
+     - Same
+     - Setup and hold ECO (extracted)
+     - +10.5
+     - 0
+     - +13.2
+     -
+     - 0
+     - 16,187
+     - `scan_stitch <scan_stitch.rst>`_
+   * - amu_top
+     - T4, gates cut into segments of 20 um tiles (e4f1ea9, adopted)
+     - Global route
+     - +17.2
+     - 0
+     - +7.7
+     - 326
+     -
+     - 16,612
+     - `scan_stitch <scan_stitch.rst>`_
+   * - amu_top
+     - Same
+     - Setup and hold ECO (extracted)
+     - +25.8
+     - 0
+     - +12.4
+     -
+     - 0
+     - 16,638
+     - `scan_stitch <scan_stitch.rst>`_

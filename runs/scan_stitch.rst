@@ -163,3 +163,157 @@ hops, against 18,096 cells, so its chains stay as they are.
      - 2,324
      - -1.4, -113.7
      - 
+
+Trials
+======
+
+Each trial rebuilt the top from the same netlist and the same bank, at 8
+threads, and was judged at global route and after the routed ECO against the
+layout of 95b9c2e. Hold buffers on scan hops and scan wire come from ``make
+measure-hold``: the scan wire is the sum of the Manhattan distances between the
+flops of each hop. The scan section of the specification was rewritten and
+reviewed before the first trial (``doc/design_review.rst``, review of the scan
+stitch).
+
+.. list-table:: amu_top, flow's timer (SS setup, SS and FF hold)
+   :header-rows: 1
+   :widths: 22 8 8 8 8 10 9 9 9
+
+   * - Stitch
+     - Global route WNS (ps)
+     - Overflow
+     - ECO setup (ps)
+     - ECO hold (ps)
+     - Cells
+     - Hold buffers
+     - On scan hops
+     - Scan wire (mm)
+   * - 95b9c2e: strips by location, then tiles of 3 um by leaf net
+     - -12.3
+     - 347
+     - +13.4
+     - +11.5
+     - 112,081
+     - 26,226
+     - 21,164
+     - 62.3
+   * - T1: whole gates, flops nearest first, leaves by centre
+     - -83.9
+     - 632
+     - +14.2
+     - +13.7
+     - 93,249
+     - 6,315
+     - 205
+     - 108.9
+   * - T2: T1, the next leaf by its nearest flop, 2-opt in each leaf
+     - -59.0
+     - 569
+     - +16.2
+     - +13.8
+     - 90,957
+     - 5,801
+     - 195
+     - 101.7
+   * - T3: T2, the leaves in a 2-opt path, each left towards the next
+     - -118.3
+     - 500
+     - +10.5
+     - +13.2
+     - 91,607
+     - 6,117
+     - 205
+     - 98.7
+   * - T4: T2 with gates cut into tiles of 20 um (adopted, e4f1ea9)
+     - +17.2
+     - 326
+     - +25.8
+     - +12.4
+     - 93,744
+     - 7,750
+     - 3,049
+     - 74.2
+
+T1 kept almost every hop inside one gate's subtree: 23,270 hops on one leaf net,
+1,505 between leaves of one gate and 64 between two gates, with 205 hold
+buffers on all scan hops. It missed the scan wire by far. Its long hops (356 of
+over 30 um, 22.1 mm together) came from leaves entered by their centre, and
+its hops within a leaf net averaged 3.3 um, because the flops behind one gate
+are spread over a queue whose entries lie interleaved bit by bit. The review
+had estimated 138.8 mm for whole gates on release 1.0's placement, and a lower
+bound of 86.6 mm for any order, so ordering alone could not reach the 77.9 mm
+allowed. T2 chose the next leaf by its nearest flop and shortened each leaf's
+path by 2-opt, which gave 101.7 mm. T3 ordered the leaves themselves and left
+each towards the next: 98.7 mm, but its ECO ended 5.7 ps worse in setup and
+its global route 59 ps worse, so it was not kept.
+
+Global route was worse in T1 to T3 than at 95b9c2e (up to -118.3 ps and overflow
+632). In T1 the worst path ran from an ungated band register, which the tree
+reached 52 ps later than the side-buffer entry that captured it. The routed ECO
+recovered all three.
+
+T4 cut each gate's flops into segments of 20 um tiles. A chain then changes
+gate at 9.3% of its hops (2,347 in the placed design), each taking about 1.2
+hold buffers (2,848 on 2,312 hops between two gates after routing), and the
+scan wire fell to 74.2 mm, 1.19 times that of 95b9c2e. The placement moved
+with the chains: global route came out at +17.2 ps with overflow 326, both
+better than at 95b9c2e. Every target of the work is met on this layout, and it
+was adopted.
+
+.. list-table:: amu_top, T4, fast corner before repair
+   :header-rows: 1
+   :widths: 30 14 14 21 21
+
+   * - Hop or path
+     - Hops or pins
+     - Hold buffers
+     - Slack, median and tenth (ps)
+     - OCV, median (ps)
+   * - Within one leaf net
+     - 20,824
+     - 0
+     - 25.6, 22.1
+     - 0.3
+   * - Leaves of one gate's subtree
+     - 1,772
+     - 122
+     - 23.7, 16.5
+     - 4.2
+   * - Leaves of the ungated tree
+     - 354
+     - 43
+     - 26.6, 16.3
+     - 4.0
+   * - Gated and ungated flops
+     - 35
+     - 29
+     - 18.2, 3.9
+     - 18.7
+   * - Two clock gates
+     - 2,312
+     - 2,848
+     - 10.7, 1.6
+     - 17.8
+   * - From a scan input port
+     - 16
+     - 7
+     - -139.0, -189.1
+     - 
+   * - Functional pins
+     - 1,657
+     - 4,698
+     - -237.1, -245.7
+     - 
+
+No lockup latch was used. T4 has 2,347 hops between gates, and each takes about
+1.2 hold buffers. A latch would save 0.2 cells on each, and add a cell class,
+clocked on the falling edge, to the shift simulation, equivalence and timing
+in both modes.
+
+The order of the segments does not keep a chain's ends near its scan ports,
+as the review found. From each scan input port to its chain's first flop, T4
+has 415 um at most and 3.67 mm over the 16 chains (229 um and 2.39 mm at
+95b9c2e), and from each last flop to its scan output port 349 um and 3.29 mm
+(330 um and 2.95 mm), measured between pin and flop in the final DEF. These
+paths are timed by the sign-off in both modes, and not counted in the scan
+wire above.

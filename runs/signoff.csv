@@ -15,15 +15,15 @@ amu_bank,timed_endpoints,13705
 amu_bank,wire_length_um,146138
 amu_top,bench_atomics_per_kcycle,2000
 amu_top,bench_latency_cycles,12
-amu_top,cell_area_um2,17872.1
+amu_top,cell_area_um2,16637.7
 amu_top,core_area_um2,148089
 amu_top,die_area_um2,149757
 amu_top,excepted_endpoints,0
 amu_top,exceptions,1
-amu_top,hold_slack_ns,0.010605
+amu_top,hold_slack_ns,0.012046
 amu_top,period_ns,1.04167
-amu_top,power_mw,296.771
-amu_top,setup_slack_ns,0.011722
+amu_top,power_mw,296.229
+amu_top,setup_slack_ns,0.029945
 amu_top,synth_cells,68277
 amu_top,timed_endpoints,131653
-amu_top,wire_length_um,1.43043e+06
+amu_top,wire_length_um,1.39394e+06
