@@ -11,15 +11,17 @@ network router stop is placed. The transfers at the ports are specified in
 feed, clock, time and test the block.
 
 Unless a table or sentence names another run, the figures below are those of
-release 1.0, whose layout ``make signoff`` built from a clean clone of 95b9c2e
-(top final DEF MD5 b7a8c18c512a8763793d76d6b2d29f50, bank final DEF MD5
-6f84fc1ca9ae95efccf68019b83d1eb2). They come from the sign-off command's run of
-each level and the project's own checks in that command: ``make timing-flat``,
-``make timing-clock``, ``make measure-top``, ``make netsim``, ``make
-check-floorplan-top`` and ``make handoff``, and from ``make measure-hold`` and
-queries of the final DEF and the flat timing session of the same layout. How
+release 1.1, whose layout ``make signoff`` built from a clean clone of ea51a0a
+(top final DEF MD5 08684c32e7656a5c00d44f1d3607ec5f, bank final DEF MD5
+6f84fc1ca9ae95efccf68019b83d1eb2, the same bank as in release 1.0). They come
+from the sign-off command's run of each level and the project's own checks in
+that command: ``make timing-flat``, ``make timing-clock``, ``make
+measure-top``, ``make netsim``, ``make check-floorplan-top`` and ``make
+handoff``, and from ``make measure-hold`` and queries of the final DEF and the
+flat timing session of the same layout. How
 the layout came to be is described in run records *Top: scan chains, supply
-feed onto the banks, ECO* and *Top: sign-off*.
+feed onto the banks, ECO*, *Scan chains that follow the clock tree* and *Top:
+sign-off*.
 
 ``amu_bank`` signs off (SIGNOFF PASS, also under ``--release``). The top's
 whole run gives SIGNOFF OPEN (29 checks passed, open: ir), with the IR drop
@@ -68,7 +70,7 @@ edge below the hub and the trunk, and invalidations leave on the notch's west
 inner edge. The rest of the west and south edges lies along bank outlines and
 carries no pins.
 
-.. list-table:: Signal pins, from the pin file of the final DEF, written by ``make handoff`` in ``make signoff`` at 95b9c2e
+.. list-table:: Signal pins, from the pin file of the final DEF, written by ``make handoff`` in ``make signoff`` at ea51a0a (the same pins as release 1.0)
    :header-rows: 1
    :widths: 34 16 30 20
 
@@ -155,7 +157,7 @@ The supply pins are the M9 straps of ``VDD`` and ``VSS``. They run north to
 south, 1.6 um wide, in pairs 2.8 um apart (1.2 um between edges), at a pitch of
 10.8 um.
 
-.. list-table:: M9 supply straps, final DEF of 95b9c2e
+.. list-table:: M9 supply straps, final DEF of ea51a0a (the same straps as release 1.0)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -193,9 +195,9 @@ grid and 1.5% to the top grid, because the drops of the two levels add. Both
 shares are measured from the M9 straps. Any drop in the chip's grid or bumps
 before the straps is outside the 3% and belongs to the chip's own budget.
 
-The block draws 296.77 mW at the typical corner on the sustained workload
+The block draws 296.23 mW at the typical corner on the sustained workload
 (sign-off power, each bank taken at the 66.18 mW of its own run), about
-424 mA on each rail at 0.7 V. This is an estimate, because 236.6 mW of it
+423 mA on each rail at 0.7 V. This is an estimate, because 236.6 mW of it
 is the memories' power (59.16 mW a bank in the bank's own run).
 
 Every drop figure here is an estimate, because the memories draw most of the
@@ -203,10 +205,10 @@ power. The sign-off's own IR drop check failed at the top and is listed open as
 a fault of its model (row ``amu_top:ir`` of the pending list). It draws each
 bank's whole power at one node on the bank's M6 supply straps that the top's
 via stacks reach, and reads the drop at that node: 3.0023% on ``VDD`` (``u_bank0``) and
-3.3416% on ``VSS`` (``u_bank2``), while the top's worst cell drops 0.514% and
-0.614% in the same analysis. The project's own measurements stand in for it:
+3.3416% on ``VSS`` (``u_bank2``), while the top's worst cell drops 0.521% and
+0.648% in the same analysis. The project's own measurements stand in for it:
 
-.. list-table:: Static IR drop, estimates (4 mW per data macro, 1.5 mW per buffer macro), ``make measure-top`` in ``make signoff`` at 95b9c2e
+.. list-table:: Static IR drop, estimates (4 mW per data macro, 1.5 mW per buffer macro), ``make measure-top`` in ``make signoff`` at ea51a0a
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -219,12 +221,12 @@ via stacks reach, and reads the drop at that node: 3.0023% on ``VDD`` (``u_bank0
      - 0.684%
      - 1.5%
    * - Top grid, the top's cells (``make measure-ir-top``)
-     - 0.481%
-     - 0.484%
+     - 0.451%
+     - 0.545%
      - 1.5%
    * - Both levels together
-     - 1.240%
-     - 1.168%
+     - 1.210%
+     - 1.229%
      - 3%
    * - Each bank copy fed through the top's via stacks as drawn
        (``make measure-ir-feeds``)
@@ -236,8 +238,8 @@ via stacks reach, and reads the drop at that node: 3.0023% on ``VDD`` (``u_bank0
      - 0.144% to 0.151%
      -
    * - The same copy with the top's worst cell
-     - at most 1.459%
-     - at most 1.329%
+     - at most 1.429%
+     - at most 1.389%
      - 3%
 
 The worst copy fed through the stacks is ``u_bank0`` (and its mirror image
@@ -257,7 +259,7 @@ pins, and each bank has its own tree inside its outline. The top's tree reaches
 each bank clock pin ahead of the spine's registers by the bank's own insertion
 delay, so the banks' registers are clocked with the spine's.
 
-.. list-table:: Clock arrival after the ``clk`` pin (ps), ``make timing-clock`` in ``make signoff`` at 95b9c2e
+.. list-table:: Clock arrival after the ``clk`` pin (ps), ``make timing-clock`` in ``make signoff`` at ea51a0a
    :header-rows: 1
    :widths: 34 22 10 22 12
 
@@ -267,24 +269,24 @@ delay, so the banks' registers are clocked with the spine's.
      - FF: earliest, mean, latest
      - FF skew
    * - Spine registers (25,313)
-     - 364.4, 388.3, 412.1
-     - 47.7
-     - 212.9, 230.7, 251.5
-     - 38.5
+     - 384.5, 403.9, 426.7
+     - 42.2
+     - 226.8, 239.4, 254.4
+     - 27.6
    * - Bank clock pins ``u_bank0`` to ``u_bank3``
-     - 194.7, 195.1, 193.7, 195.9
+     - 212.7, 212.8, 213.6, 213.4
      -
-     - 120.9, 121.4, 123.5, 125.6
+     - 135.4, 135.4, 136.1, 135.9
      -
    * - Registers of each bank (2,229 a bank)
-     - means 379.5, 380.0, 376.4, 378.7
+     - means 395.8, 395.9, 395.0, 394.8
      - 18.3
-     - means 227.7, 228.3, 230.1, 232.2
+     - means 241.6, 241.7, 241.8, 241.6
      - 13.7
    * - Memory clock pins of each bank (22 a bank), estimate
-     - means 373.5, 374.0, 370.5, 372.7
+     - means 389.8, 389.9, 389.0, 388.8
      - 8.6
-     - means 227.9, 228.5, 230.3, 232.4
+     - means 241.8, 241.9, 242.1, 241.9
      - 7.1
    * - The bank alone, registers after its own ``clk`` pin
      - 184.8, 194.5, 203.1
@@ -293,17 +295,17 @@ delay, so the banks' registers are clocked with the spine's.
      - 13.7
 
 Skew is the latest less the earliest arrival with the late derate. With the
-early derate the earliest spine register is clocked at 311.5 ps at SS. The
-sign-off's clock check found the registers on port paths within 22.3 ps of
-their mean arrival of 365.0 ps at SS, and within 19.9 ps of 220.3 ps at FF
+early derate the earliest spine register is clocked at 327.8 ps at SS. The
+sign-off's clock check found the registers on port paths within 22.8 ps of
+their mean arrival of 375.1 ps at SS, and within 14.4 ps of 224.9 ps at FF
 (limit 52.1 ps, 5% of the period), and the largest clock
-slew at a register was 33.0 ps at TT against a limit of 60 ps.
+slew at a register was 36.7 ps at TT against a limit of 60 ps.
 
 The chip's tree ends at the ``clk`` pin. The port budgets below count from the
 mean arrival at the block's registers, so the chip must clock the pin early by
 that mean insertion against its own registers that face the block, or each
-budget loses the difference. The spine's registers have a mean of 388.3 ps at
-SS and 230.7 ps at FF in ``make timing-clock``.
+budget loses the difference. The spine's registers have a mean of 403.9 ps at
+SS and 239.4 ps at FF in ``make timing-clock``.
 
 
 Port timing
@@ -339,19 +341,16 @@ In shift mode (10 ns, ``scan_en`` held at 1) every input and output has 4 ns
 outside the block, minimum 0.
 
 The sign-off timed the block with the banks' timing views and passed every
-mode at SS, TT and FF: worst setup +11.7 ps at SS (``rsp_ready`` into an
-egress clock gate's enable) and worst hold +10.6 ps at FF (a scan hop into an
-ingress beat register), with +84.9 ps of output setup at SS and +39.7 ps of
-output hold at FF.
+mode at SS, TT and FF: worst setup +29.9 ps at SS and worst hold +12.0 ps at
+FF.
 Flat timing with both levels' parasitics (``make timing-flat``) ends at
-+15.5 ps of setup at SS, inside the spine (a request lane's stored beat into
-``req_ready``'s register), and at +9.9 ps of hold at FF, inside each bank, on
-the request buffer's read enable into a memory pin (an estimate). The slack by
-port group is given below; the worst is +21.4 ps of setup at SS, from
-``rsp_ready`` into an egress clock gate's enable and from ``scan_en`` into a
-response queue's SE pins.
++33.1 ps of setup at SS (``rsp_ready`` into a side-buffer register), and at
++9.9 ps of hold at FF, inside each bank, on the request buffer's read enable
+into a memory pin (an estimate). The slack by port group is given below; the
+worst is +33.1 ps of setup at SS from ``rsp_ready``, and +17.3 ps of hold at FF
+from a scan input into a bank's chain.
 
-.. list-table:: Slack by port group (ps), a query of the flat session of ``make timing-flat`` on the layout of 95b9c2e, grouped by port
+.. list-table:: Slack by port group (ps), a query of the flat session of ``make timing-flat`` on the layout of ea51a0a, grouped by port
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -361,44 +360,44 @@ response queue's SE pins.
      - Hold, FF
    * - ``req_*`` inputs
      - 420
-     - +37.5
-     - +22.2
+     - +67.0
+     - +21.9
    * - ``rsp_ready``
      - 420
-     - +21.4
-     - +77.3
+     - +33.1
+     - +69.6
    * - ``inv_ready``
      - 420
-     - +114.6
-     - +42.8
+     - +139.2
+     - +42.6
    * - ``rst_n``
      - 420
-     - +77.2
-     - +41.6
+     - +110.9
+     - +50.8
    * - ``scan_en``
      - 420
-     - +21.4
-     - +70.4
+     - +57.3
+     - +42.2
    * - ``scan_in``
      - 420
-     - +193.7
-     - +23.2
+     - +166.5
+     - +17.3
    * - ``req_ready``
      - 520
-     - +138.8
-     - +103.2
+     - +115.2
+     - +107.3
    * - ``rsp_*`` outputs
      - 520
-     - +25.3
-     - +16.3
+     - +64.0
+     - +26.4
    * - ``inv_*`` outputs
      - 470
-     - +205.3
-     - +70.6
+     - +195.2
+     - +67.5
    * - ``scan_out``
      - 520
-     - +102.2
-     - +38.1
+     - +109.6
+     - +49.9
 
 None of these port paths passes through a memory, so none rests on the SRAM
 models.
@@ -450,7 +449,7 @@ cycles after R, while ``rsp_valid`` is low. The testbench run ``+test=reset``
 pulses ``rst_n`` for one cycle in mid-traffic and for six cycles with the hold
 and side buffers in use, and takes a waiting beat at the first edge at which
 ``req_ready`` is high each time (``make bench`` at 7b2267e, and the sign-off's
-bench and gate-level checks in ``make signoff`` at 95b9c2e). ``make netsim`` in
+bench and gate-level checks in ``make signoff`` at ea51a0a). ``make netsim`` in
 the same run resets the routed netlist for one cycle from an unknown state: no
 control output is unknown afterwards, and ``req_ready`` rises at H + 20.
 
@@ -467,13 +466,14 @@ bank chains pass through the top to its pins with no register at the top. Each
 flop of a chain takes the complement of the one before it, so a chain of odd
 length returns the shifted data inverted.
 
-The spine's chains are ordered after the clock tree, so that flops on one leaf
-net of the tree follow each other within short stretches of each chain. The
+Each of the spine's chains is built from segments, each the flops behind one
+clock gate within a tile of 20 um, and is ordered leaf net by leaf net of the
+clock tree within each segment, so that few scan hops need hold buffers. The
 order of the routed netlist is in the hand-off folder as
 ``amu_top.scan_chains.tsv`` (``amu_bank.scan_chains.tsv`` for the bank), one
 row a flop with its chain, position and polarity.
 
-.. list-table:: Scan chains, ``make netsim`` in ``make signoff`` at 95b9c2e, on the routed netlists
+.. list-table:: Scan chains, ``make netsim`` in ``make signoff`` at ea51a0a, on the routed netlists
    :header-rows: 1
    :widths: 32 26 22 20
 
@@ -543,10 +543,10 @@ are described in *Hand-off folder*.
 The folder also holds the scan chain order of both levels
 (``amu_top.scan_chains.tsv`` and ``amu_bank.scan_chains.tsv``).
 
-``make handoff`` in ``make signoff`` at 95b9c2e wrote the folder: 27 files and
+``make handoff`` in ``make signoff`` at ea51a0a wrote the folder: 27 files and
 the manifest. The views were read back in two fresh sessions, 10 for the bank
 and 12 for the top with the bank's LEF and Liberty (the top's netlist with
-112,085 instances, the four banks among them, and 2,459 ports), and both GDS
+93,748 instances, the four banks among them, and 2,459 ports), and both GDS
 files loaded, with ``amu_bank`` placed four times in the top's. The three
 spoilt folders, a truncated bank Liberty file, a missing top SPEF and a
 truncated bank GDS, were rejected.
@@ -589,11 +589,13 @@ sign-off size check passes against that plan, with 68,277 cells at the top and
 at 95b9c2e; the bank's count moved from 13,891 when its port budgets were
 derived again at 2667178).
 
-In release 1.0 the routed top has 112,081 cells outside the banks, with
-17,872 um2 of cell area, and each bank 18,096 (the final stage's metrics).
-Hold buffers are 26,226 of the top's cells, 21,126 of them on scan hops between
-flops on different leaf nets of the clock tree (``make measure-hold`` on the
-layout of 95b9c2e).
+In release 1.1 the routed top has 93,744 cells outside the banks, with
+16,638 um2 of cell area, and each bank 18,096 (the final stage's metrics).
+Hold buffers are 7,750 of the top's cells, 3,049 of them on scan hops, nearly
+all between flops behind two clock gates (``make measure-hold`` on the layout
+of ea51a0a). Release 1.0 had 112,081 cells, 26,226 hold buffers and 21,164 on
+scan hops, because its chains followed location across the registers of
+different clock gates.
 
 
 Not judged

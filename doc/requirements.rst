@@ -16,14 +16,15 @@ it last ran. Items that no run covers are collected under Gaps.
    * - Run
      - What ran
    * - R
-     - ``make signoff`` from a clean clone of 95b9c2e, the build of release 1.0:
-       both levels rebuilt to GDS (final DEF MD5 b7a8c18c512a8763793d76d6b2d29f50
-       at the top, 6f84fc1ca9ae95efccf68019b83d1eb2 at the bank), the sign-off
-       run of each level (``amu_bank`` SIGNOFF PASS, ``amu_top`` SIGNOFF OPEN (29 checks passed, open: ir)),
-       the project's own checks (all eight passed) and ``make handoff``; then
-       ``signoff run --release`` of each level in the same build (``amu_bank``
-       SIGNOFF PASS, ``amu_top`` SIGNOFF FAIL on the open ir row alone). Run record *Top: sign-off*,
-       section "Release 1.0"
+     - ``make signoff`` from a clean clone of ea51a0a, the build of release 1.1
+       (build inputs of e4f1ea9): both levels rebuilt to GDS (final DEF MD5
+       08684c32e7656a5c00d44f1d3607ec5f at the top,
+       6f84fc1ca9ae95efccf68019b83d1eb2 at the bank), the sign-off run of each
+       level (``amu_bank`` SIGNOFF PASS, ``amu_top`` SIGNOFF OPEN (29 checks
+       passed, open: ir)), the project's own checks (all eight passed) and
+       ``make handoff``; then ``signoff run --release`` of each level in the
+       same build. Run record *Top: sign-off*, section "Release 1.1". Release
+       1.0's run is recorded in the same record
    * - P
      - Queries of the layout of R made for this document, not make targets:
        the pin file that ``make handoff`` wrote from the final DEF, and the flat
@@ -169,8 +170,10 @@ Rates, size and clocking
        (16 spine chains of 1,583 and 1,582 flops, 16 bank chains), and a cut
        chain rejected. ``make check-floorplan`` (chains) and
        ``check-floorplan-top`` (sixteen spine chains at placement, mean hop
-       1.79 um, and every SE net at 48 loads or fewer). The move from
-       four spine chains to sixteen is recorded in T
+       3.05 um, 9.3% of the hops changing clock gate against at most 15%,
+       and every SE net at 48 loads or fewer). The move from four spine
+       chains to sixteen is recorded in T, the stitch by clock-gate segment in
+       the run record *Scan chains that follow the clock tree*
      - R, T
      - met
    * - 5: clock gating
@@ -218,7 +221,7 @@ Floorplan and targets
      - met
    * - 7: setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
      - The sign-off's slack check, every mode: bank +42.3 ps and +8.0 ps,
-       top +11.7 ps and +10.6 ps
+       top +29.9 ps and +12.0 ps
      - R
      - met as an estimate at the macro pins
    * - 7: clock uncertainty 30 ps for setup and 8 ps for hold
@@ -250,15 +253,15 @@ Floorplan and targets
      - met
    * - 7: SLVT at most 25% of the cells at each level
      - ``make measure-slvt-bank`` and ``measure-slvt-top``: 0 of 18,096 and 0 of
-       112,081
+       93,744
      - R
      - met
    * - 7: static IR drop within 3% per rail, at 4 mW per data macro and 1.5 mW
        per buffer macro
-     - ``make measure-ir-bank`` and ``measure-ir-top``: 1.240% and 1.168%
+     - ``make measure-ir-bank`` and ``measure-ir-top``: 1.210% and 1.229%
        together. ``make measure-ir-feeds``: each copy fed through 270 to 288
        via stacks a supply as drawn, 0.838% to 0.978% (the stacks 0.144% to
-       0.163%), at most 1.459% with the top's worst cell; a copy whose stacks
+       0.163%), at most 1.429% with the top's worst cell; a copy whose stacks
        keep one cut a via is rejected (1.831%). The sign-off's ir check at the
        top read 3.0023% (VDD) and 3.3416% (VSS) at each bank's single
        current node, listed as a fault of its model (sign-off 1.6d)
@@ -286,10 +289,10 @@ Floorplan and targets
      - R
      - met
    * - 8: flat timing with parasitics across both levels closes at both corners
-     - ``make timing-flat``: SS +15.5 ps setup and +34.7 ps hold, FF +212.9 ps
-       and +9.9 ps. Across the bank edges at SS at least +83.8 ps of setup,
-       and at FF at least +23.2 ps of hold. By port group at least +21.4 ps of
-       setup at SS and +16.3 ps of hold at FF
+     - ``make timing-flat``: SS +33.1 ps setup and +35.7 ps hold, FF +263.4 ps
+       and +9.9 ps. Across the bank edges at SS at least +86.0 ps of setup,
+       and at FF at least +17.3 ps of hold. By port group at least +33.1 ps of
+       setup at SS and +17.3 ps of hold at FF
      - R, P
      - met
    * - 8: every partition port faces the spine in all four instances
@@ -428,7 +431,7 @@ Reset, supply and verification rules
      - met
    * - A sustained workload that gives the activity for power
      - ``+test=workload``; the sign-off's power check: 66.18 mW at the bank,
-       296.77 mW at the top
+       296.23 mW at the top
      - R
      - met as an estimate
    * - Equivalence and clock-domain crossings
@@ -494,7 +497,7 @@ Reset, supply and verification rules
        FF, netlist, SPEF, SDC of each mode and pin file, reads every view back
        and writes a manifest. The top's LEF leaves the notch open. The
        read-back rejected three spoilt folders when the target was added
-       (78f937e) and again in ``make signoff`` at 95b9c2e, where every view of
+       (78f937e) and again in ``make signoff`` at ea51a0a, where every view of
        the folder was read back
      - H, R
      - met

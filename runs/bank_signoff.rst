@@ -331,3 +331,23 @@ rebuilt it and ran its whole sign-off (``-j 8``, 5 minutes), and ``signoff run
 The release run's verdict is in run record *Top: sign-off*, section "Release
 1.0". The worst cell of the bank's own drop moved from (126.2, 20.8) um to
 (126.0, 33.8) um, still beside the request-buffer macros.
+
+
+Release 1.1
+===========
+
+Release 1.1 changes only the top's scan stitch. The bank's flow shares the
+chain wiring with the top, which was rewritten into a procedure of its own,
+and the bank's layout came out the same (final DEF MD5
+6f84fc1ca9ae95efccf68019b83d1eb2, as in release 1.0). ``make signoff`` from a
+clean clone of ea51a0a ran its whole sign-off (``-j 8``, 5 minutes), and
+``signoff run --release`` followed in the same build (``-j 4``)::
+
+    SIGNOFF PASS amu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both runs gave SIGNOFF PASS with release 1.0's figures: setup +42.3 ps at SS,
+hold +8.0 ps, 66.18 mW, 18,096 cells, mutants 30 of 30 and 20 of 20. A further
+draw of the deck with ``--seed 1`` (36 of the bank's 170 windows,
+``signoff run signoff/amu_bank.toml --only drc --seed 1``) passed. The bank has
+59 hold buffers on scan hops of its 2,383 (``make measure-hold``), 0.3% of its
+18,096 cells, so its chains were not stitched again.

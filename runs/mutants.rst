@@ -162,3 +162,11 @@ which ran beside that sign-off run, counted 27 of 30 with mutant 28 among the
 survivors, as its proof ran out of time again, and so did the top's
 ``--release`` run in the same build (27 of 30). All pass the bar of 26 of 30.
 The bank counted 30 of 30 and 20 of 20 in both.
+
+Release 1.1
+===========
+
+The RTL did not change. The whole run of the top in ``make signoff`` at
+ea51a0a counted 28 of 30 and 20 of 20, mutants 12 and 14 surviving and mutant
+28 proved equivalent, and so did the CI trial at ea51a0a. The bank counted 30
+of 30 and 20 of 20.

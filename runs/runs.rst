@@ -832,3 +832,13 @@ column give the paths and the reasons.
      - 0
      - 16,638
      - `scan_stitch <scan_stitch.rst>`_
+   * - amu_top
+     - Same stitch; release 1.1 (make signoff from a clean clone of ea51a0a, the same layout as T4)
+     - Setup and hold ECO, fill (extracted)
+     - +25.8
+     - 0
+     - +12.4
+     -
+     - 0
+     - 16,638
+     - `scan_stitch <scan_stitch.rst>`_

@@ -317,3 +317,72 @@ has 415 um at most and 3.67 mm over the 16 chains (229 um and 2.39 mm at
 (330 um and 2.95 mm), measured between pin and flop in the final DEF. These
 paths are timed by the sign-off in both modes, and not counted in the scan
 wire above.
+
+Release 1.1
+===========
+
+``make signoff`` from a clean clone of ea51a0a rebuilt T4's layout bit for bit
+(top final DEF MD5 08684c32e7656a5c00d44f1d3607ec5f), and ``make
+measure-hold`` on it gave T4's figures above. The targets of this work,
+measured on that layout:
+
+.. list-table:: amu_top, release 1.0 (95b9c2e) and release 1.1 (ea51a0a)
+   :header-rows: 1
+   :widths: 34 22 16 16 12
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - Release 1.1
+     - Met
+   * - Hold buffers on scan hops
+     - at most 5,000
+     - 21,164
+     - 3,049
+     - yes
+   * - All hold buffers
+     - at most 10,500
+     - 26,226
+     - 7,750
+     - yes
+   * - Cells after the ECO
+     - at most 97,000
+     - 112,081
+     - 93,744
+     - yes
+   * - Scan wire
+     - at most 77.9 mm (1.25 times)
+     - 62.3 mm
+     - 74.2 mm (1.19 times)
+     - yes
+   * - Longest chain
+     - at most 1,800 flops
+     - 1,583
+     - 1,583
+     - yes
+   * - Sign-off setup at SS, hold at FF
+     - at least +11.7 ps, +10.6 ps
+     - +11.7 ps, +10.6 ps
+     - +29.9 ps, +12.0 ps
+     - yes
+   * - Flat setup at SS, hold at FF
+     - at least +15.5 ps, +9.9 ps
+     - +15.5 ps, +9.9 ps
+     - +33.1 ps, +9.9 ps
+     - yes
+   * - The top's own power at TT (``power_mw`` less the four banks' 264.72 mW)
+     - reported
+     - 32.05 mW
+     - 31.51 mW
+     -
+
+The hold buffers counted here are the cells that the hold repair names, from
+the final netlist; ``make measure-hold`` counts 21,164 on scan hops at 95b9c2e
+where it follows the scan input back through inverters as well as buffers, and
+21,126 where it follows buffers alone. The flat hold at FF lies inside each
+bank, which did not change, so it stays at +9.9 ps.
+
+The power saved is small. The hold buffers removed were on scan hops, which
+toggle in the functional workload only where the flop before them does, and
+the top's switching power fell from 15.07 to 14.75 mW and its clock power from
+5.11 to 4.99 mW (the sign-off's power check at TT in both releases).

@@ -431,3 +431,114 @@ Two more draws of the deck's windows were made on the release layout in the
 same build: the bank's with ``--seed 1`` and ``--seed 2`` (36 windows each,
 ``signoff run signoff/amu_bank.toml --only drc --seed N``), both passing,
 and the top's with ``--seed 1`` (another 305 windows, 34 minutes), passing too.
+
+
+Release 1.1
+===========
+
+Release 1.1 changes how the spine's scan chains are stitched (e4f1ea9, run
+record *Scan chains that follow the clock tree*). ``make signoff
+SIGNOFF_JOBS=8 NUM_CORES=8`` ran from a clean clone of ea51a0a, the build
+inputs of e4f1ea9 with the records and ``runs/signoff.csv`` of that layout.
+Synthesis and the layout of both levels were built in the same clone before
+ea51a0a was pulled into it, which changed no build input, and ``make signoff``
+found them up to date. It took 75 minutes: the bank's sign-off 5, the top's
+67, the project's own checks and ``make handoff`` 3. The final DEFs are those
+of the trial T4 (MD5 08684c32e7656a5c00d44f1d3607ec5f for the top, and
+6f84fc1ca9ae95efccf68019b83d1eb2 for the bank, unchanged since release 1.0).
+Like release 1.0's, the command ends with exit status 2, because the top's
+verdict is not PASS. The command's lines::
+
+    SIGNOFF PASS amu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  equiv        6 of 6 items passed, 180 s
+    PASS  slack        36 of 36 items passed, 532 s
+    PASS  gatesim      24 of 24 items passed, 684 s
+    PASS  power        3 of 3 items passed, 720 s
+    OPEN  ir           0 of 2 items passed, 1143 s
+            fail drop/VDD: 3.0023 % (at most 1.5), 21 mV at u_bank0 (84.723, 339.477) [open: tool: ...]
+            fail drop/VSS: 3.3416 % (at most 1.5), 23.4 mV at u_bank2 (299.925, 209.223) [open: tool: ...]
+    PASS  routing      6 of 6 items passed, 1344 s
+    PASS  mutants      2 of 2 items passed, 1960 s
+    PASS  drc          3 of 3 items passed, 2411 s
+    PASS  sdc          20 of 20 items passed, 4016 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN amu_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+    check-floorplan: pass
+    check-floorplan-top: pass
+    netsim: pass
+    timing-flat: pass
+    timing-clock: pass
+    timing-cases: pass
+    measure-bank: pass
+    measure-top: pass
+    handoff: build/handoff
+
+.. list-table:: amu_top, release 1.0 and release 1.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (95b9c2e)
+     - Release 1.1 (ea51a0a)
+   * - Setup at SS, hold at FF (sign-off)
+     - +11.7 ps, +10.6 ps
+     - +29.9 ps, +12.0 ps
+   * - Flat timing: setup at SS, hold at FF
+     - +15.5 ps, +9.9 ps
+     - +33.1 ps, +9.9 ps
+   * - Cells, cell area (final stage)
+     - 112,081, 17,872 um2
+     - 93,744, 16,638 um2
+   * - Hold buffers, on scan hops (``make measure-hold``)
+     - 26,226, 21,164
+     - 7,750, 3,049
+   * - Scan wire, longest chain
+     - 62.3 mm, 1,583 flops
+     - 74.2 mm, 1,583 flops
+   * - Wire length (sign-off)
+     - 1.43 m
+     - 1.39 m
+   * - Power at TT with the four banks, the top's own
+     - 296.77 mW, 32.05 mW
+     - 296.23 mW, 31.51 mW
+   * - Mutants, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - Run time of the top's sign-off
+     - 68 minutes
+     - 67 minutes
+
+The ir check was tried again and reads the same 3.0023% and 3.3416% at the
+banks' single nodes; in the same analysis the top's worst cell drops 0.521% on
+VDD and 0.648% on VSS. Its row stays open as a fault of the check's model, with
+the project's feed analysis standing in (``make measure-top``: each copy fed
+through the stacks 0.838% to 0.978%, at most 1.429% with the top's worst
+cell). Mutants 12 and 14, the open clock gates, survive as before. The flat
+hold at FF is unchanged at +9.9 ps because it lies inside each bank, which did
+not change. The top's own power, its ``power_mw`` less the four banks'
+264.72 mW, fell by 0.54 mW: its clock power from 5.11 to 4.99 mW and its
+switching power from 15.07 to 14.75 mW.
+
+``signoff run --release`` of each level followed in the same build, with its
+own ``--out`` (``-j 4``; the top's ran beside the end of the whole run and the
+deck's further draw, 88 minutes)::
+
+    SIGNOFF PASS amu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    FAIL  ir           0 of 2 items passed, 1778 s
+            fail drop/VDD: 3.0023 % (at most 1.5), 21 mV at u_bank0 (84.723, 339.477) [open: tool: ...]
+            fail drop/VSS: 3.3416 % (at most 1.5), 23.4 mV at u_bank2 (299.925, 209.223) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 4843 s
+    PASS  drc          3 of 3 items passed, 5305 s
+    SIGNOFF FAIL amu_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars the open ir row fails, and nothing else does: the other
+29 checks pass with the figures of the whole run, mutants 28 of 30 and 20 of
+20 included. These are release 1.0's verdicts at both levels.
+
+One more draw of the deck's windows was made at each level on the release
+layout in the same build: the bank's with ``--seed 1`` (36 windows, ``signoff
+run signoff/amu_bank.toml --only drc --seed 1``) and the top's with ``--seed 1``
+(another 305 windows, 78 minutes beside the ``--release`` run), both passing.
