@@ -569,9 +569,10 @@ obligations of the sender and the L1s. In short:
 - An L1 sends a request answered with RETRY again if it still wants it.
 - The router delivers each message taken at the invalidation port to the L1
   named in its slot. ``inv_ready`` means that the network has taken the beat,
-  not that the L1 has applied it. For remote scope, delivery to the owner, the
-  owner's write-back and the ordering of the owner's later synchronization
-  after its invalidation are left to the system.
+  not that the L1 has applied it. An L1 named by a message writes back its
+  dirty lines and then flash-invalidates, whatever request sent the message.
+  For remote scope, delivery to the owner and the ordering of the owner's
+  later synchronization after its invalidation are left to the system.
 - The router can hold ``inv_ready`` low as long as it needs without stopping
   requests or other responses. Once the side-buffer entries are taken, acquires
   and remote releases that are held in the block are answered with RETRY.

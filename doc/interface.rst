@@ -141,7 +141,7 @@ Top-level ports
    * - ``inv_l1``
      - out
      - 2 x 6
-     - L1 to flash-invalidate, per slot
+     - The L1 that the slot's message names
 
 
 Handshakes
@@ -157,8 +157,9 @@ changed or withdrawn. Its conditions are given below.
 A response beat is taken at a rising edge at which ``rsp_valid`` and
 ``rsp_ready`` are both high. Every beat has at least one valid lane. While
 ``rsp_valid`` is high and ``rsp_ready`` low, the whole beat is held unchanged.
-The fields of a lane whose ``rsp_lane_valid`` bit is low are 0, except in the
-two cycles after the edge at which ``rst_n`` is first sampled low (edge R under
+``rsp_valid`` is high exactly when a bit of ``rsp_lane_valid`` is set. The
+fields of a lane whose ``rsp_lane_valid`` bit is low are 0, except in the two
+cycles after the edge at which ``rst_n`` is first sampled low (edge R under
 Reset), when ``rsp_valid`` is low and they can still show earlier responses.
 Lane *k* carries the responses to requests that arrived on lane *k*, whether
 bank *k* or the spine answers them.
@@ -177,8 +178,8 @@ release is younger than every other request of its source in the same beat.
 Two requests to one sector are never in one beat, because a beat holds one
 request per bank.
 
-``req_ready`` is high in a cycle only if all of the following held in the cycle
-before:
+``req_ready`` is high in a cycle exactly when all of the following held in the
+cycle before:
 
 - The hold-buffer entries in use, the requests that the beat register placed in
   the hold buffer in that cycle and the lanes of the beat taken at its end come
@@ -446,13 +447,11 @@ Invalidation messages
 =====================
 
 Each message request that is performed sends one message, which names one L1 in
-``inv_l1``. The message asks that L1 to flash-invalidate. After a remote
-release, the owner also writes back its dirty lines before it invalidates, as
-described in "Using a static naming approach to implement remote scope
-promotion", section 6.3.3. The message is offered when the request's bank
-response reaches the spine, and the response is offered on the response port
-only after the message has been taken. Until then it waits in its side-buffer
-entry, and other responses pass it.
+``inv_l1``. What the L1 does with it is given under Obligations of the sender
+and the L1s. The message is offered when the request's bank response reaches the
+spine, and the response is offered on the response port only after the message
+has been taken. Until then it waits in its side-buffer entry, and other
+responses pass it.
 
 A message request reserves one of the eight side-buffer entries when it leaves
 the beat register toward its lane, but only while two entries are free beyond
@@ -517,13 +516,13 @@ time. Config requests are not counted.
      - [7:0] count of the source given in ``req_data[5:0]`` of the read, in
        the cycle before the egress register takes the answer
 
-Bits not listed read 0. A request holds a request-buffer entry from the cycle
-after it enters the bank until the cycle before the bank sends its response (for
-a FILL, the cycle before its write-back). The count of a source is the number of
-its counted requests that have left the beat register or the hold buffer and
-whose bank response has not yet reached the spine band register. Under load
-these values can only be bounded from the ports, and they are exact when the
-block is idle.
+Bits not listed read 0. A request holds a request-buffer entry from the second
+cycle after its ``breq_valid`` until the cycle before the bank sends its
+response (for a FILL, the cycle before its write-back). The count of a source is
+the number of its counted requests that have left the beat register or the hold
+buffer and whose bank response has not yet reached the spine band register.
+Under load these values can only be bounded from the ports, and they are exact
+when the block is idle.
 
 .. list-table:: Config errors
    :header-rows: 1
@@ -627,8 +626,9 @@ when it leaves.
      - Order not specified.
 
 A CTRL read sent by the source of a CTRL write, after it and to the same
-bank, returns the written value. A read from another source sees it only once
-the write's response has come back.
+bank, returns the written value. A read from another source that is accepted
+after the write's response was taken sees the write, and one accepted earlier
+can return the old or the new value.
 
 
 Reset
@@ -652,7 +652,8 @@ taken at the first edge at which ``req_ready`` is high is performed normally.
 
 A request is in flight at the reset if it was taken at R or before and its
 response was not taken at R or before. A FILL, which has no response, is in
-flight unless a later request to its sector had its response taken by then.
+flight unless a later READ, WRITE or atomic to its sector had an OK response
+taken by then.
 
 .. list-table:: State after a reset
    :header-rows: 1
@@ -695,29 +696,35 @@ Each L1 must:
   has arrived
 - flash-invalidate itself when the response to its own acquire of device or
   system scope arrives with INV set, and complete the acquire only after that
-- flash-invalidate when a message names it, and, as owner after a remote
-  release, write back its dirty lines first
+- when a message names it, write back its dirty lines and then flash-invalidate,
+  whatever request sent the message. A message carries only ``inv_l1``, so the
+  L1 cannot tell why it was sent, and the message of its own acquire can arrive
+  after it holds new dirty data, which an invalidation alone would discard.
+  "Using a static naming approach to implement remote scope promotion"
+  propagates local modifications before every invalidation (sections 4.1 and
+  6.3.3).
 - send again a request answered with RETRY if it is still wanted. The new
   request is ordered by its own acceptance, and nothing was held for the old one.
 
 ``inv_ready`` means that the network has taken a message, not that the L1 has
-applied it, and the network can deliver a message later than a response that
-the block offers after it. The block guarantees only that the message of a
-message request was taken before its response is offered. For device and system
-scope the message names the requesting L1, and the block relies on that L1
-invalidating itself on the response. The message, when it arrives, only
-invalidates again. Waiting instead for a message delivered after the acquire was
-sent is not enough, because messages carry no tag, and a message taken earlier
-for another request that names the same L1 (an earlier acquire of its own, or a
-remote request that names it as owner) can be delivered in that interval.
+applied it, and the network can deliver a message later than a response that the
+block offers after it. The block guarantees only that the message of a message
+request was taken before its response is offered. For device and system scope
+the message names the requesting L1, and the block relies on that L1
+invalidating itself on the response. The message, when it arrives, only makes it
+write back and invalidate again. Waiting instead for a message delivered after
+the acquire was sent is not enough, because messages carry no tag, and a message
+taken earlier for another request that names the same L1 (an earlier acquire of
+its own, or a remote request that names it as owner) can be delivered in that
+interval.
 
 For remote scope the message names the owner. The block guarantees that the
 owner's message was taken by the network before the response is offered, and
 the INV bit tells the requesting L1 so. It does not wait for the message to be
 delivered or applied, or for the owner's write-back, and it sends the
 requesting L1 no message. The rest is left to the system. The network must
-deliver the message to the owner, which writes back its dirty lines and
-flash-invalidates (section 6.3.3 of the same document), and the owner's later
+deliver the message to the owner, which acts on it as every named L1 does
+(section 6.3.3 of the same document), and the owner's later
 synchronization must follow that. Before a remote acquire is sent, the owner's
 dirty data must reach the L2 through the named flush, and the requesting L1
 flushes and invalidates its own cache (section 6.3.2).
@@ -733,6 +740,7 @@ Every port of ``amu_bank`` lies on the edge that faces the spine, and every one
 is registered inside the bank. ``breq_`` inputs and ``brsp_credit`` go into
 flip-flops first, and ``brsp_`` outputs and ``breq_credit`` come from
 flip-flops. The flow control is by credit, so neither direction has a ready.
+The bank takes a request in the first cycle in which its ``rst_n`` is high.
 
 .. list-table::
    :header-rows: 1

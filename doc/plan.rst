@@ -539,7 +539,9 @@ in the spine band register, in cycle 8 (cycle 10 for banks 2 and 3). Spine
 config requests always pass through the hold buffer and share the answer
 register, and RETRY answers come only from the hold buffer, so both have no
 fixed latency. The figures above for spine config requests hold only when
-nothing else is held or waiting for the answer register.
+nothing else is held or waiting for the answer register. A held request has no
+fixed latency, and how long it stays held once its conditions are met is not
+specified.
 
 The testbench prints ``FIGURE latency_cycles N`` for the worst uncontended
 request at the farthest bank.
