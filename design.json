@@ -65,7 +65,8 @@
    "+test=reset",
    "+test=contention",
    "+test=random",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=scan"
   ]
  },
  "spec": "doc/interface.rst",
