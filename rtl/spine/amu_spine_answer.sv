@@ -4,6 +4,7 @@ module amu_spine_answer
   input  logic                        clk,
   input  logic                        spine_reset,
   input  logic                        port_reset,
+  input  logic                        scan_en,      // read by the assertions alone
 
   // a request answered by the spine itself
   input  logic                        load,
@@ -112,7 +113,7 @@ module amu_spine_answer
     end
   end
 
-  answer_loaded_when_free : assert property (@(posedge clk) disable iff (port_reset) !load || free);
-  answer_popped_when_valid : assert property (@(posedge clk) disable iff (port_reset) !pop || answer_valid);
+  answer_loaded_when_free : assert property (@(posedge clk) disable iff (port_reset || scan_en) !load || free);
+  answer_popped_when_valid : assert property (@(posedge clk) disable iff (port_reset || scan_en) !pop || answer_valid);
 
 endmodule

@@ -10,6 +10,7 @@ module amu_spine_counter
   input  logic                              clk,
   input  logic                              spine_reset,
   input  logic                              port_reset,
+  input  logic                              scan_en,      // read by the assertions alone
 
   input  logic [INCREMENTS-1:0]             increment_valid,
   input  logic [INCREMENTS*SOURCE_BITS-1:0] increment_source,
@@ -173,10 +174,10 @@ module amu_spine_counter
     end
   end
 
-  in_flight_matches_pending : assert property (@(posedge clk) disable iff (port_reset)
+  in_flight_matches_pending : assert property (@(posedge clk) disable iff (port_reset || scan_en)
     (((in_flight | late_match) ^ pending_match) & lookup_valid) == '0);
 
   // count range
-  count_in_range : assert property (@(posedge clk) disable iff (port_reset) (underflow == '0) && (overflow == '0));
+  count_in_range : assert property (@(posedge clk) disable iff (port_reset || scan_en) (underflow == '0) && (overflow == '0));
 
 endmodule

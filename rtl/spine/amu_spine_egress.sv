@@ -125,8 +125,10 @@ module amu_spine_egress
     end
   end
 
-  // a held response beat does not change
-  held_beat_stable : assert property (@(posedge clk) disable iff (port_reset)
+  // a held response beat does not change. Like every assertion of the spine, it is judged in
+  // function mode only: in shift every clock gate is open and the state is defined again only
+  // after a reset.
+  held_beat_stable : assert property (@(posedge clk) disable iff (port_reset || scan_en)
     (rsp_valid && !rsp_ready) |=> $stable(rsp_lane_valid) && $stable(rsp_source) && $stable(rsp_tag) && $stable(rsp_data) && $stable(rsp_status));
 
 endmodule

@@ -402,10 +402,10 @@ module amu_spine_hold
     end
   end
 
-  held_entries_leave_in_order : assert property (@(posedge clk) disable iff (port_reset) !order_broken);
+  held_entries_leave_in_order : assert property (@(posedge clk) disable iff (port_reset || scan_en) !order_broken);
 
-  valid_mirrored : assert property (@(posedge clk) disable iff (port_reset) valid_mirror == valid);
+  valid_mirrored : assert property (@(posedge clk) disable iff (port_reset || scan_en) valid_mirror == valid);
 
-  held_lane_finds_entry : assert property (@(posedge clk) disable iff (port_reset) (insert_valid & ~pick_found) == '0);
+  held_lane_finds_entry : assert property (@(posedge clk) disable iff (port_reset || scan_en) (insert_valid & ~pick_found) == '0);
 
 endmodule

@@ -195,13 +195,13 @@ module amu_spine_lane
   assign {breq_sector, breq_op, breq_wide, breq_source, breq_tag, breq_count, breq_inv, breq_inv_l1, breq_be, breq_data} = out_word;
 
   // writes go to free, clocked slots
-  slot_written_when_clocked : assert property (@(posedge clk) disable iff (port_reset)
+  slot_written_when_clocked : assert property (@(posedge clk) disable iff (port_reset || scan_en)
     ((write_hold | write_beat) & ~slot_clock) == '0);
 
   // occupancy and credit range
-  lane_never_overflows : assert property (@(posedge clk) disable iff (port_reset)
+  lane_never_overflows : assert property (@(posedge clk) disable iff (port_reset || scan_en)
     (3'(count) + 3'(hold_valid) + 3'(beat_queued) - 3'(drain_queue)) <= 3'(DEPTH));
-  credit_in_range : assert property (@(posedge clk) disable iff (port_reset)
+  credit_in_range : assert property (@(posedge clk) disable iff (port_reset || scan_en)
     (7'(credit) - 7'(drain_queue || drain_beat) + 7'(credit_return)) <= 7'(REQBUF_ENTRIES));
 
 endmodule

@@ -203,8 +203,8 @@ module amu_spine_response
   end
 
   // queue range
-  queue_never_overflows : assert property (@(posedge clk) disable iff (port_reset)
+  queue_never_overflows : assert property (@(posedge clk) disable iff (port_reset || scan_en)
     !write || pop || (count != COUNT_WIDTH'(DEPTH)));
-  pop_needs_entry : assert property (@(posedge clk) disable iff (port_reset) !pop || head_valid);
+  pop_needs_entry : assert property (@(posedge clk) disable iff (port_reset || scan_en) !pop || head_valid);
 
 endmodule

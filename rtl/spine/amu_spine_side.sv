@@ -384,12 +384,12 @@ module amu_spine_side
     end
   end
 
-  candidates_taken_together : assert property (@(posedge clk) disable iff (port_reset)
+  candidates_taken_together : assert property (@(posedge clk) disable iff (port_reset || scan_en)
     (candidate_pop == '0) || (candidate_pop == candidate_valid));
 
   // reservation range
-  side_entry_found : assert property (@(posedge clk) disable iff (port_reset) (occupied + arriving) <= 4'(DEPTH));
-  side_reservations_in_range : assert property (@(posedge clk) disable iff (port_reset)
+  side_entry_found : assert property (@(posedge clk) disable iff (port_reset || scan_en) (occupied + arriving) <= 4'(DEPTH));
+  side_reservations_in_range : assert property (@(posedge clk) disable iff (port_reset || scan_en)
     ((5'(used) + 5'(reserved) - 5'(released)) <= 5'(DEPTH)) && ((occupied + arriving) <= (used + 4'(reserved))));
 
 endmodule
