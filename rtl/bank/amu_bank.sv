@@ -123,6 +123,7 @@ module amu_bank
   ) u_reqbuf (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write_valid(request_valid),
     .write_sector(request_sector),
     .write_op(request_op),
@@ -172,6 +173,7 @@ module amu_bank
   ) u_hazard (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_use(in_use),
     .alloc_valid(request_valid),
     .alloc_index(alloc_index),
@@ -206,6 +208,7 @@ module amu_bank
   ) u_issue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .alloc_valid(request_valid),
     .alloc_index(alloc_index),
     .pending(pending),
@@ -249,6 +252,7 @@ module amu_bank
   ) u_data (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .read_next(grant_valid && grant_read),
     .read_sector(grant_sector),
     .write_next(upper_valid && upper_write),

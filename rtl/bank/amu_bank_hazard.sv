@@ -7,6 +7,7 @@ module amu_bank_hazard
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,      // read by the assertions alone
 
   input  logic [ENTRIES-1:0]             in_use,
 
@@ -180,10 +181,11 @@ module amu_bank_hazard
   end
 
 `ifndef SYNTHESIS
-  // Before the first clock edge the bank's rst_n may come from registers of the spine that hold
-  // no defined value yet, so the checks start once a reset has been seen.
+  // The bank's rst_n comes from registers of the spine, which hold no defined value before the
+  // first reset and hold scan data after a shift, so the checks start once a reset has been seen
+  // after power-up or the last shift.
   bit reset_seen = 1'b0;
-  always @(posedge clk) reset_seen <= reset_seen || !rst_n;
+  always @(posedge clk) reset_seen <= !scan_en && (reset_seen || !rst_n);
 
   // at most one younger request per chain, and nothing issues twice
   a_match_onehot : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(match));

@@ -7,6 +7,7 @@ module amu_bank_issue
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,      // read by the assertions alone
 
   input  logic                           alloc_valid,
   input  logic [INDEX_BITS-1:0]          alloc_index,
@@ -229,10 +230,11 @@ module amu_bank_issue
   assign upper_sector = stage_sector[2 + LATE];
 
 `ifndef SYNTHESIS
-  // Before the first clock edge the bank's rst_n may come from registers of the spine that hold
-  // no defined value yet, so the checks start once a reset has been seen.
+  // The bank's rst_n comes from registers of the spine, which hold no defined value before the
+  // first reset and hold scan data after a shift, so the checks start once a reset has been seen
+  // after power-up or the last shift.
   bit reset_seen = 1'b0;
-  always @(posedge clk) reset_seen <= reset_seen || !rst_n;
+  always @(posedge clk) reset_seen <= !scan_en && (reset_seen || !rst_n);
 
   a_credit_range : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits <= CREDIT_BITS'(RSP_QUEUE_DEPTH));
   a_grant_onehot : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(oldest));

@@ -6,6 +6,7 @@ module amu_bank_reqbuf
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,      // read by the assertions alone
 
   // allocation from the input register
   input  logic                   write_valid,
@@ -147,10 +148,11 @@ module amu_bank_reqbuf
   end
 
 `ifndef SYNTHESIS
-  // Before the first clock edge the bank's rst_n may come from registers of the spine that hold
-  // no defined value yet, so the checks start once a reset has been seen.
+  // The bank's rst_n comes from registers of the spine, which hold no defined value before the
+  // first reset and hold scan data after a shift, so the checks start once a reset has been seen
+  // after power-up or the last shift.
   bit reset_seen = 1'b0;
-  always @(posedge clk) reset_seen <= reset_seen || !rst_n;
+  always @(posedge clk) reset_seen <= !scan_en && (reset_seen || !rst_n);
 
   // the spine sends only against a credit
   a_alloc_free : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) write_valid |-> !in_use[alloc_index]);
