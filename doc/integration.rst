@@ -464,7 +464,9 @@ mode. The capture cycle is timed in function mode, where ``scan_en`` has the
 input budget of 420 ps. Each chain has its own input and output pin, and the
 bank chains pass through the top to its pins with no register at the top. Each
 flop of a chain takes the complement of the one before it, so a chain of odd
-length returns the shifted data inverted.
+length returns the shifted data inverted. A shift leaves every register and
+memory word undefined, so ``rst_n`` is held low from before ``scan_en`` falls
+(*Neversink-AMU ports and registers*, Reset).
 
 Each of the spine's chains is built from segments, each the flops behind one
 clock gate within a tile of 20 um, and is ordered leaf net by leaf net of the

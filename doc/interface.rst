@@ -679,6 +679,11 @@ taken by then.
    * - Other sectors
      - Unchanged
 
+Scan shift (``scan_en`` high) carries no transfers. The handshake rules do not
+apply in it, and every register and memory word can change. ``rst_n`` must be
+low at the first edge at which ``scan_en`` is sampled low, and the block then
+leaves reset as after any other reset, with every sector undefined.
+
 
 Obligations of the sender and the L1s
 =====================================

@@ -718,11 +718,16 @@ Outlines
 --------
 
 The outlines were fixed at RTL freeze from the frozen netlists (synthesis of
-the frozen RTL, ``ALU_LANES`` = 8). One change has been made to the RTL since
-(9a684ec): the bank's assertions wait until a reset has been seen, because
-the top's gate-level runs from random starts stopped on them before the
-spine's reset registers had a value. Synthesis leaves the assertions out, the
-synthesized netlists are unchanged, and so are the outlines.
+the frozen RTL, ``ALU_LANES`` = 8). Three changes have been made to the RTL
+since. The bank's assertions wait until a reset has been seen (9a684ec),
+because the top's gate-level runs from random starts stopped on them before
+the spine's reset registers had a value. The spine has 16 scan chains in place
+of four (4320fd9), which widens the top's scan ports and leaves the logic as it
+was. No assertion is judged in scan shift (f0b44c3, a508fc4), because every
+clock gate is open and the registers hold scan data: the spine's are disabled
+while ``scan_en`` is high, and the bank's wait for a reset after the last
+shift. Synthesis leaves the assertions out, the synthesized logic is
+unchanged, and so are the outlines.
 
 The bank core is as wide as its macro row, four facing pairs of 16.722 um
 macros with a 7.02 um pin channel in each pair and 1.08 um between pairs, which

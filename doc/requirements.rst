@@ -3,7 +3,7 @@ Requirements trace
 ==================
 
 Neversink-AMU is verified at three places: the testbench, which runs the
-twelve runs of ``amu_tb`` on the RTL and on the netlists, the sign-off command,
+thirteen runs of ``amu_tb`` on the RTL and on the netlists, the sign-off command,
 configured for ``amu_bank`` and ``amu_top``, and the project's own checks, which
 ``make signoff`` runs after it. The tables below take the requirements item by
 item and name the test, check or run that covers each, and the commit at which
@@ -16,15 +16,15 @@ it last ran. Items that no run covers are collected under Gaps.
    * - Run
      - What ran
    * - R
-     - ``make signoff`` from a clean clone of ea51a0a, the build of release 1.1
-       (build inputs of e4f1ea9): both levels rebuilt to GDS (final DEF MD5
+     - ``make signoff`` from a clean clone of a508fc4: both levels rebuilt to
+       GDS with release 1.1's layouts (final DEF MD5
        08684c32e7656a5c00d44f1d3607ec5f at the top,
        6f84fc1ca9ae95efccf68019b83d1eb2 at the bank), the sign-off run of each
-       level (``amu_bank`` SIGNOFF PASS, ``amu_top`` SIGNOFF OPEN (29 checks
-       passed, open: ir)), the project's own checks (all eight passed) and
-       ``make handoff``; then ``signoff run --release`` of each level in the
-       same build. Run record *Top: sign-off*, section "Release 1.1". Release
-       1.0's run is recorded in the same record
+       level (``amu_bank`` SIGNOFF PASS, ``amu_top`` SIGNOFF OPEN (28 checks
+       passed, open: design, ir)), the project's own checks (all eight passed)
+       and ``make handoff``. Run record *Assertions in scan shift*. The runs of
+       releases 1.0 and 1.1, with their ``--release`` runs, are recorded in
+       *Top: sign-off*
    * - P
      - Queries of the layout of R made for this document, not make targets:
        the pin file that ``make handoff`` wrote from the final DEF, and the flat
@@ -42,8 +42,9 @@ it last ran. Items that no run covers are collected under Gaps.
        both levels, recorded at 57acd21 (run record *Mutants at the top*,
        section "Clock gates held open")
    * - B
-     - ``make bench`` (Verilator) and ``make bench-lanes4`` (the simulator,
-       every bank at four ALU lanes) at 7b2267e: 12 of 12 runs pass in each
+     - ``make bench`` (Verilator), ``make bench-sim`` and ``make
+       bench-lanes4`` (the simulator, the last with every bank at four ALU
+       lanes) at a508fc4: 13 of 13 runs pass in each
    * - CI
      - ``make test`` on a clean clone of 96d90fa, 9 minutes
    * - Y
@@ -152,7 +153,7 @@ Rates, size and clocking
      - met against the corrected plan. The spine is about 4.5 times the first
        estimate
    * - 4: ``ALU_LANES`` planned 8, accepted 4 to 8
-     - ``ALU_LANES`` = 8 is built. ``make bench-lanes4`` runs all twelve runs at
+     - ``ALU_LANES`` = 8 is built. ``make bench-lanes4`` runs all thirteen runs at
        four lanes, with latency figure 13. Four lanes are not laid out
      - B
      - met
@@ -162,8 +163,10 @@ Rates, size and clocking
      - met
    * - 5: functional and scan shift modes, shift at 100 MHz
      - SDC of both modes at both levels; the sign-off's slack check in every
-       mode
-     - R
+       mode. ``+test=scan`` enters shift with a response beat held, resets the
+       block before ``scan_en`` falls and then runs traffic, on the RTL and on
+       both netlists
+     - R, B
      - met
    * - 5: full scan
      - ``make netsim``: shift through the bank's 4 chains and the top's 32
@@ -183,7 +186,7 @@ Rates, size and clocking
        with a gate held open (mutants 12 and 14). It judges the enables in full
        for the beat-register and egress gates and the others on idle edges.
        The sign-off bench may not reach inside the design, so the sign-off's
-       mutants check still counts mutants 12 and 14 as survivors (28 of 30)
+       mutants check still counts mutants 12 and 14 as survivors
      - G
      - met in the project's bench. The sign-off counts two survivors
 
@@ -339,10 +342,11 @@ Risks and exit criteria
      - R
      - met
    * - The assembled top passes flat sign-off
-     - The top's whole sign-off: SIGNOFF OPEN, 29 checks passed, open: ir. ``make timing-flat``
-       passes
+     - The top's whole sign-off: SIGNOFF OPEN, 28 checks passed, open: design,
+       ir. ``make timing-flat`` passes
      - R
-     - open (ir, a fault of the check's model)
+     - open (ir, a fault of the check's model; design, whose count of
+       testbench runs stops at twelve)
    * - The testbench measures the latency bound and two atomics per cycle,
        sustained
      - ``+test=latency`` and ``+test=workload``; the sign-off's goals check
@@ -422,11 +426,11 @@ Reset, supply and verification rules
      - M
      - met
    * - The testbench on RTL and netlists, coverage and mutants
-     - The sign-off's bench, gatesim (24 of 24), coverage (bank 100% of
-       lines and 98.9% of branches, top 99.4% and 98.6%) and mutants (bank 30
-       of 30 and 20 of 20, top 28 of 30 and 20 of 20) checks in R.
-       Mutants 12 and 14 survive, and the check's proof settled mutant 28
-       as equivalent in that run
+     - The sign-off's bench, gatesim (26 of 26 at the top, 24 of 24 at the
+       bank), coverage (bank 100% of lines and 98.9% of branches, top 99.4%
+       and 98.6%) and mutants (bank 30 of 30 and 20 of 20, top 27 of 30 and 20
+       of 20) checks in R. Mutants 12 and 14 survive, and the proof of
+       mutant 28 ran out of time in that run
      - R, G
      - met
    * - A sustained workload that gives the activity for power
@@ -512,9 +516,13 @@ These items are not covered, or only in part:
   3.0023% and 3.3416% at each bank's single current node, which row
   ``amu_top:ir`` lists as a fault of the check's model, with the project's
   feed analysis standing in.
+- The top's design check is open: the sign-off takes twelve testbench runs,
+  and the testbench has thirteen. Row ``amu_top:design:bench/runs`` lists it,
+  and the sign-off's bench, gate-level and mutants checks run all thirteen.
 - The sign-off's mutants check counts mutants 12 and 14 (open clock gates) as
   survivors, since its bench may not reach inside the design; the project's
-  bench kills both (G).
+  bench kills both (G). Mutant 28 survived R, where the check's proof, which
+  settled it as equivalent in release 1.1's run, ran out of time.
 
 The size check, the drop in the via stacks, the clock-gate enables, the top's
 LEF, Liberty and SDC, the facing of the bank ports, the notch's share and the

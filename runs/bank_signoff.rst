@@ -351,3 +351,13 @@ draw of the deck with ``--seed 1`` (36 of the bank's 170 windows,
 ``signoff run signoff/amu_bank.toml --only drc --seed 1``) passed. The bank has
 59 hold buffers on scan hops of its 2,383 (``make measure-hold``), 0.3% of its
 18,096 cells, so its chains were not stitched again.
+
+Assertions in scan shift
+========================
+
+The bank's assertions now wait for a reset seen after power-up or after the
+last shift (a508fc4). Synthesis leaves them out, and the bank's netlist and
+layout are those of release 1.1 (final DEF MD5
+6f84fc1ca9ae95efccf68019b83d1eb2). In ``make signoff`` from a clean clone of
+a508fc4 its whole sign-off gave SIGNOFF PASS with release 1.1's figures, the
+mutants at 30 of 30 and 20 of 20. Its bench list keeps its twelve runs.

@@ -170,3 +170,14 @@ The RTL did not change. The whole run of the top in ``make signoff`` at
 ea51a0a counted 28 of 30 and 20 of 20, mutants 12 and 14 surviving and mutant
 28 proved equivalent, and so did the CI trial at ea51a0a. The bank counted 30
 of 30 and 20 of 20.
+
+Assertions in scan shift
+========================
+
+The testbench gained the ``scan`` run, and the spine's and bank's assertions
+gained ``scan_en``. The survivors are the mutants of earlier runs, at the same
+places. The whole run of the top in ``make signoff`` at a508fc4 counted 27 of
+30 and 20 of 20: mutants 12 and 14 survive, and the proof of mutant 28 ran out
+of time. A CI trial of the function checks at f0b44c3, run beside other work,
+counted the same. The bank counted 30 of 30 and 20 of 20. The bar is 26 of
+30.

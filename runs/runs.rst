@@ -842,3 +842,13 @@ column give the paths and the reasons.
      - 0
      - 16,638
      - `scan_stitch <scan_stitch.rst>`_
+   * - amu_top
+     - Release 1.1's netlist and flow; the assertions not judged in shift (make signoff from a clean clone of a508fc4, the same final DEF)
+     - Setup and hold ECO, fill (extracted)
+     - +25.8
+     - 0
+     - +12.4
+     -
+     - 0
+     - 16,638
+     - `shift_assertions <shift_assertions.rst>`_

@@ -542,3 +542,36 @@ One more draw of the deck's windows was made at each level on the release
 layout in the same build: the bank's with ``--seed 1`` (36 windows, ``signoff
 run signoff/amu_bank.toml --only drc --seed 1``) and the top's with ``--seed 1``
 (another 305 windows, 78 minutes beside the ``--release`` run), both passing.
+
+Assertions in scan shift
+========================
+
+The testbench gained the ``scan`` run and the RTL's assertions are no longer
+judged in shift (f0b44c3, a508fc4; run record *Assertions in scan shift*). Both
+synthesized netlists stayed byte for byte as they were. ``make signoff
+SIGNOFF_JOBS=8 NUM_CORES=8`` from a clean clone of a508fc4 took 90 minutes and
+rebuilt both levels to the final DEFs of release 1.1 (MD5
+08684c32e7656a5c00d44f1d3607ec5f and 6f84fc1ca9ae95efccf68019b83d1eb2)::
+
+    SIGNOFF PASS amu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  bench        16 of 16 items passed, 96 s
+    OPEN  design       13 of 14 items passed, 112 s
+            fail bench/runs: 13 runs (at most 12) [open: tool: ...]
+    PASS  gatesim      26 of 26 items passed, 761 s
+    OPEN  ir           0 of 2 items passed, 1340 s
+            fail drop/VDD: 3.0023 % (at most 1.5), 21 mV at u_bank0 (84.723, 339.477) [open: tool: ...]
+            fail drop/VSS: 3.3416 % (at most 1.5), 23.4 mV at u_bank2 (299.925, 209.223) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 2421 s
+            note: survivor 28 (all): rtl/spine/amu_spine_hold.sv:153: u_ingress.g_beat[1].stored[156] inverted in ...
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN amu_top (not signed off): 28 passed; open: design, ir; not applicable: frozen, antenna, rebuilt, faults
+
+The ir check was tried again and reads the same figures. Setup +29.9 ps at SS,
+hold +12.0 ps at FF, 296.23 mW, 16,638 um2 of cells and the record's 16 figures
+are release 1.1's. The top's mutants came to 27 of 30 and 20 of 20, since the
+proof of mutant 28 ran out of time. Every own check passed with release 1.1's
+figures (flat timing SS +33.1 ps setup, FF +9.9 ps hold; IR 1.210% and 1.229%
+together), and ``make handoff`` wrote 27 files. Its manifest counts one path
+that differs from the commit, the command's own log written into the clone.
+``--release`` runs and further draws of the deck were not made.

@@ -1,0 +1,112 @@
+Assertions in scan shift
+========================
+
+The testbench's ``scan`` run holds a response beat with ``rsp_ready`` low,
+raises ``scan_en`` for 100 cycles with the clock running, holds ``rst_n`` low
+from two cycles before ``scan_en`` falls to four after, fills the memories
+again, runs mixed traffic and reads every sector back. It judges no port and
+no clock gate while ``scan_en`` is high or in the four edges after it falls.
+
+On the RTL of 0112e95 (release 1.1) the run stopped at the first edge with
+``scan_en`` high, in all three of the project's bench builds::
+
+    [590000] %Error: amu_spine_egress.sv:129: Assertion failed in amu_tb.dut.u_egress.held_beat_stable: 'assert' failed.
+    ERROR: rtl/spine/amu_spine_egress.sv:129: [ProcAssertFail] concurrent assertion failed
+
+``held_beat_stable`` was disabled by ``port_reset`` alone. In shift,
+``scan_en`` opens the egress lane gates, so the lane words reloaded from the
+empty queues while the beat was held. The simulator goes on after a failed
+assertion: it reported this assertion and no other, 2 times in ``make
+bench-sim`` and 44 times in ``make bench-lanes4``, and the run's own checks
+passed.
+
+Fix
+---
+
+Every assertion of the spine now has ``scan_en`` in its disable condition
+(f0b44c3). Each one reads state that an entry gate holds (hold buffer, side
+buffer, lane queues, response queues, egress lanes) or values derived from it,
+or the banks' gated response fields.
+
+The bank's assertions read only registers clocked by ``clk`` itself, so the
+RTL runs left them quiet. The sign-off's gate-level check runs the top's
+netlist with the banks' RTL, and there the spine's flops shift scan data into
+the banks' inputs, their ``rst_n`` among them. A probe of that check on the
+release 1.1 layout with f0b44c3's RTL failed the scan run on the final
+netlist from every start, while the synthesized netlist, which has no chains
+yet, passed::
+
+    FAIL  gatesim      25 of 26 items passed, 329 s
+            fail final/test=scan: fails from seed1, seed2, seed3, ones: %Error: amu_bank_issue.sv:237: Assertion failed in amu_tb.dut.u_u_bank2.u_issue.a_credit_range: 'assert' failed.
+
+The bank's checks now wait for a reset seen after power-up or after the last
+shift (a508fc4). The same probe then passed::
+
+    PASS  gatesim      26 of 26 items passed, 351 s
+
+The counter and answer register of the spine, and the request buffer, hazard,
+issue and data-port modules of the bank, gained ``scan_en`` as an input that
+only the assertions read. The specification now says that shift carries no
+transfers and that ``rst_n`` is low at the first edge with ``scan_en`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - 0112e95 RTL, new testbench
+     - a508fc4
+   * - ``make bench`` (Verilator)
+     - ``scan`` fails (held_beat_stable); ``reset`` passes
+     - 13 of 13 pass
+   * - ``make bench-sim``
+     - ``scan`` fails (held_beat_stable)
+     - 13 of 13 pass
+   * - ``make bench-lanes4``
+     - ``scan`` fails (held_beat_stable)
+     - 13 of 13 pass
+   * - Sign-off gate-level check, release 1.1 layout
+     - f0b44c3: ``final/test=scan`` fails (a_credit_range)
+     - 26 of 26 pass
+   * - Synthesized netlists (MD5)
+     - bank bcd904c1..., top af537513...
+     - the same, byte for byte
+
+Sign-off's run count
+--------------------
+
+The sign-off takes twelve bench runs at most, so with ``scan`` listed its
+design check fails::
+
+    fail bench/runs: 13 runs (at most 12)
+
+The sign-off's bench, gate-level and mutants checks run all thirteen. The item
+is listed as a tool row in ``signoff/pending``, and ``make bench``,
+``bench-sim`` and ``bench-lanes4`` stand in for it. The bank's own bench list
+keeps its twelve runs.
+
+In a CI trial of the function checks at f0b44c3, run beside other work, the
+top counted 27 of 30 mutants and 20 of 20, with mutants 12, 14 and 28
+surviving: the proof of mutant 28 ran out of time, as in earlier trials run
+beside other work. Coverage was 99.4% of lines and 98.6% of branches at the
+top, as before, since the scan run reaches no new line.
+
+Sign-off from a clean clone
+---------------------------
+
+``make signoff SIGNOFF_JOBS=8 NUM_CORES=8`` from a clean clone of a508fc4 took
+90 minutes. Both levels came out with release 1.1's final DEFs (MD5
+08684c32e7656a5c00d44f1d3607ec5f for the top, 6f84fc1ca9ae95efccf68019b83d1eb2
+for the bank)::
+
+    SIGNOFF PASS amu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  gatesim      26 of 26 items passed, 761 s
+    PASS  equiv        6 of 6 items passed, 421 s
+    SIGNOFF OPEN amu_top (not signed off): 28 passed; open: design, ir; not applicable: frozen, antenna, rebuilt, faults
+
+The eight own checks passed and ``make handoff`` wrote its 27 files. The
+figures equal release 1.1's, except the top's mutants (27 of 30, see above).
+The equivalence check proved the routed netlists of both levels against the
+mended RTL. ``make measure-hold`` on the same build gave release 1.1's counts
+(7,750 hold buffers at the top, 3,049 on scan hops). Run record *Top:
+sign-off*, section "Assertions in scan shift", has the command's lines.
