@@ -46,7 +46,7 @@ it last ran. Items that no run covers are collected under Gaps.
        bench-lanes4`` (the simulator, the last with every bank at four ALU
        lanes) at a508fc4: 13 of 13 runs pass in each
    * - CI
-     - ``make test`` on a clean clone of 96d90fa, 9 minutes
+     - ``make test`` on a clean clone of e86624a with an empty HOME, 9 minutes
    * - Y
      - Synthesis of the bank at c87e1a0 and of the spine at 08084fe (run
        record *First synthesis*)

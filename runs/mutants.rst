@@ -178,6 +178,7 @@ The testbench gained the ``scan`` run, and the spine's and bank's assertions
 gained ``scan_en``. The survivors are the mutants of earlier runs, at the same
 places. The whole run of the top in ``make signoff`` at a508fc4 counted 27 of
 30 and 20 of 20: mutants 12 and 14 survive, and the proof of mutant 28 ran out
-of time. A CI trial of the function checks at f0b44c3, run beside other work,
-counted the same. The bank counted 30 of 30 and 20 of 20. The bar is 26 of
+of time. CI trials at f0b44c3, run beside other work, and at e86624a, run
+alone, counted the same. The check's proof of mutant 28 is limited to 20 s
+and 46 s of CPU, and it settled the mutant as equivalent in release 1.1's runs. The bank counted 30 of 30 and 20 of 20. The bar is 26 of
 30.

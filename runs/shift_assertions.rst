@@ -88,7 +88,8 @@ keeps its twelve runs.
 In a CI trial of the function checks at f0b44c3, run beside other work, the
 top counted 27 of 30 mutants and 20 of 20, with mutants 12, 14 and 28
 surviving: the proof of mutant 28 ran out of time, as in earlier trials run
-beside other work. Coverage was 99.4% of lines and 98.6% of branches at the
+beside other work. Run U and the CI trial at e86624a, run alone, counted the
+same, so the proof no longer ends in time. Coverage was 99.4% of lines and 98.6% of branches at the
 top, as before, since the scan run reaches no new line.
 
 Sign-off from a clean clone
