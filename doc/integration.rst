@@ -24,9 +24,13 @@ feed onto the banks, ECO*, *Scan chains that follow the clock tree* and *Top:
 sign-off*.
 
 ``amu_bank`` signs off (SIGNOFF PASS, also under ``--release``). The top's
-whole run gives SIGNOFF OPEN (29 checks passed, open: ir), with the IR drop
-check open as a fault of its model, as Supply describes, and its ``--release``
-run fails on that row alone. The design is therefore not signed off.
+whole run of release 1.1 gives SIGNOFF OPEN (29 checks passed, open: ir), with
+the IR drop check open as a fault of its model, as Supply describes, and its
+``--release`` run fails on that row alone. ``make signoff`` from a clean clone
+of a508fc4, where only the assertions and the testbench changed, built the same
+layouts and gives the top SIGNOFF OPEN with 28 checks passed: ir, and the
+design check, which takes twelve testbench runs where the testbench has
+thirteen. The design is therefore not signed off.
 
 
 Outline
