@@ -65,8 +65,7 @@
    "+test=reset",
    "+test=contention",
    "+test=random",
-   "+test=random +seed=2",
-   "+test=scan"
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/interface.rst",
