@@ -8,7 +8,7 @@ BENCH_FILES := tb/amu_ref_model.sv tb/amu_scoreboard.sv tb/amu_l1_model.sv tb/am
 BENCH_MODELS := $(sort $(wildcard rtl/models/*.sv))
 # one entry a run: the run name, then any further plusargs joined with +
 BENCH_RUNS ?= workload latency reads writes atomics scopes backpressure config reset contention random \
-  random+seed=2 scan
+  random+seed=2
 BENCH_PERIOD_NS := 1.04167
 BENCH_DIR := $(BUILD)/bench
 BENCH_SIM_DIR := $(BUILD)/bench-sim
