@@ -27,10 +27,11 @@ sign-off*.
 whole run of release 1.1 gives SIGNOFF OPEN (29 checks passed, open: ir), with
 the IR drop check open as a fault of its model, as Supply describes, and its
 ``--release`` run fails on that row alone. ``make signoff`` from a clean clone
-of a508fc4, where only the assertions and the testbench changed, built the same
-layouts and gives the top SIGNOFF OPEN with 28 checks passed: ir, and the
-design check, which takes twelve testbench runs where the testbench has
-thirteen. The design is therefore not signed off.
+of 87a55e3, whose RTL differs from release 1.1's only in its assertions and
+whose testbench ends the ``reset`` run with a scan shift, built the same
+layouts and gives the same verdicts: the bank SIGNOFF PASS, the top SIGNOFF
+OPEN with 29 checks passed and ir open. The design is therefore not signed
+off.
 
 
 Outline

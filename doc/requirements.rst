@@ -3,7 +3,7 @@ Requirements trace
 ==================
 
 Neversink-AMU is verified at three places: the testbench, which runs the
-thirteen runs of ``amu_tb`` on the RTL and on the netlists, the sign-off command,
+twelve runs of ``amu_tb`` on the RTL and on the netlists, the sign-off command,
 configured for ``amu_bank`` and ``amu_top``, and the project's own checks, which
 ``make signoff`` runs after it. The tables below take the requirements item by
 item and name the test, check or run that covers each, and the commit at which
@@ -16,12 +16,12 @@ it last ran. Items that no run covers are collected under Gaps.
    * - Run
      - What ran
    * - R
-     - ``make signoff`` from a clean clone of a508fc4: both levels rebuilt to
+     - ``make signoff`` from a clean clone of 87a55e3: both levels rebuilt to
        GDS with release 1.1's layouts (final DEF MD5
        08684c32e7656a5c00d44f1d3607ec5f at the top,
        6f84fc1ca9ae95efccf68019b83d1eb2 at the bank), the sign-off run of each
-       level (``amu_bank`` SIGNOFF PASS, ``amu_top`` SIGNOFF OPEN (28 checks
-       passed, open: design, ir)), the project's own checks (all eight passed)
+       level (``amu_bank`` SIGNOFF PASS, ``amu_top`` SIGNOFF OPEN (29 checks
+       passed, open: ir)), the project's own checks (all eight passed)
        and ``make handoff``. Run record *Assertions in scan shift*. The runs of
        releases 1.0 and 1.1, with their ``--release`` runs, are recorded in
        *Top: sign-off*
@@ -44,9 +44,9 @@ it last ran. Items that no run covers are collected under Gaps.
    * - B
      - ``make bench`` (Verilator), ``make bench-sim`` and ``make
        bench-lanes4`` (the simulator, the last with every bank at four ALU
-       lanes) at a508fc4: 13 of 13 runs pass in each
+       lanes) at 87a55e3: 12 of 12 runs pass in each
    * - CI
-     - ``make test`` on a clean clone of e86624a with an empty HOME, 9 minutes
+     - ``make test`` on a clean clone of 87a55e3 with an empty HOME, 21 minutes
    * - Y
      - Synthesis of the bank at c87e1a0 and of the spine at 08084fe (run
        record *First synthesis*)
@@ -153,7 +153,7 @@ Rates, size and clocking
      - met against the corrected plan. The spine is about 4.5 times the first
        estimate
    * - 4: ``ALU_LANES`` planned 8, accepted 4 to 8
-     - ``ALU_LANES`` = 8 is built. ``make bench-lanes4`` runs all thirteen runs at
+     - ``ALU_LANES`` = 8 is built. ``make bench-lanes4`` runs all twelve runs at
        four lanes, with latency figure 13. Four lanes are not laid out
      - B
      - met
@@ -163,9 +163,9 @@ Rates, size and clocking
      - met
    * - 5: functional and scan shift modes, shift at 100 MHz
      - SDC of both modes at both levels; the sign-off's slack check in every
-       mode. ``+test=scan`` enters shift with a response beat held, resets the
-       block before ``scan_en`` falls and then runs traffic, on the RTL and on
-       both netlists
+       mode. ``+test=reset`` ends by entering shift with a response beat
+       held, resetting the block before ``scan_en`` falls and then running
+       traffic, on the RTL and on both netlists of each level
      - R, B
      - met
    * - 5: full scan
@@ -342,11 +342,10 @@ Risks and exit criteria
      - R
      - met
    * - The assembled top passes flat sign-off
-     - The top's whole sign-off: SIGNOFF OPEN, 28 checks passed, open: design,
-       ir. ``make timing-flat`` passes
+     - The top's whole sign-off: SIGNOFF OPEN, 29 checks passed, open: ir.
+       ``make timing-flat`` passes
      - R
-     - open (ir, a fault of the check's model; design, whose count of
-       testbench runs stops at twelve)
+     - open (ir, a fault of the check's model)
    * - The testbench measures the latency bound and two atomics per cycle,
        sustained
      - ``+test=latency`` and ``+test=workload``; the sign-off's goals check
@@ -426,8 +425,8 @@ Reset, supply and verification rules
      - M
      - met
    * - The testbench on RTL and netlists, coverage and mutants
-     - The sign-off's bench, gatesim (26 of 26 at the top, 24 of 24 at the
-       bank), coverage (bank 100% of lines and 98.9% of branches, top 99.4%
+     - The sign-off's bench, gatesim (24 of 24 at each level, the scan shift
+       on both netlists), coverage (bank 100% of lines and 98.9% of branches, top 99.4%
        and 98.6%) and mutants (bank 30 of 30 and 20 of 20, top 27 of 30 and 20
        of 20) checks in R. Mutants 12 and 14 survive, and the proof of
        mutant 28 ran out of time in that run
@@ -516,9 +515,6 @@ These items are not covered, or only in part:
   3.0023% and 3.3416% at each bank's single current node, which row
   ``amu_top:ir`` lists as a fault of the check's model, with the project's
   feed analysis standing in.
-- The top's design check is open: the sign-off takes twelve testbench runs,
-  and the testbench has thirteen. Row ``amu_top:design:bench/runs`` lists it,
-  and the sign-off's bench, gate-level and mutants checks run all thirteen.
 - The sign-off's mutants check counts mutants 12 and 14 (open clock gates) as
   survivors, since its bench may not reach inside the design; the project's
   bench kills both (G). Mutant 28 survived R, where the check's proof, which

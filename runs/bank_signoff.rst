@@ -361,3 +361,19 @@ layout are those of release 1.1 (final DEF MD5
 6f84fc1ca9ae95efccf68019b83d1eb2). In ``make signoff`` from a clean clone of
 a508fc4 its whole sign-off gave SIGNOFF PASS with release 1.1's figures, the
 mutants at 30 of 30 and 20 of 20. Its bench list keeps its twelve runs.
+
+The shift in the reset run
+==========================
+
+The bank's bench list runs ``reset``, which now ends with the scan shift
+(b30c4de), so the bank's sign-off shifts as well. In ``make signoff`` from a
+clean clone of 87a55e3 the bank's layout was release 1.1's (final DEF MD5
+6f84fc1ca9ae95efccf68019b83d1eb2) and its whole run gave::
+
+    PASS  bench        15 of 15 items passed, 487 s
+    PASS  gatesim      24 of 24 items passed, 639 s
+    PASS  mutants      2 of 2 items passed, 668 s
+    SIGNOFF PASS amu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with release 1.1's figures (setup +42.3 ps, hold +8.0 ps, 66.18 mW) and the
+mutants at 30 of 30 and 20 of 20.

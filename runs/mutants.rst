@@ -182,3 +182,12 @@ of time. CI trials at f0b44c3, run beside other work, and at e86624a, run
 alone, counted the same. The check's proof of mutant 28 is limited to 20 s
 and 46 s of CPU, and it settled the mutant as equivalent in release 1.1's runs. The bank counted 30 of 30 and 20 of 20. The bar is 26 of
 30.
+
+The shift in the reset run
+==========================
+
+With the scan shift at the end of the ``reset`` run and twelve runs (87a55e3),
+the whole run of the top in ``make signoff`` from a clean clone of 87a55e3
+counted 27 of 30 and 20 of 20, mutants 12, 14 and 28 surviving, and the bank
+30 of 30 and 20 of 20. The CI trial at 87a55e3, run beside that command's
+timing audit, counted the same at the top.

@@ -852,3 +852,13 @@ column give the paths and the reasons.
      - 0
      - 16,638
      - `shift_assertions <shift_assertions.rst>`_
+   * - amu_top
+     - Release 1.1's netlist and flow; twelve bench runs, the shift in the reset run (make signoff from a clean clone of 87a55e3, the same final DEF)
+     - Setup and hold ECO, fill (extracted)
+     - +25.8
+     - 0
+     - +12.4
+     -
+     - 0
+     - 16,638
+     - `shift_assertions <shift_assertions.rst>`_

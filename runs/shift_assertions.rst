@@ -1,11 +1,14 @@
 Assertions in scan shift
 ========================
 
-The testbench's ``scan`` run holds a response beat with ``rsp_ready`` low,
-raises ``scan_en`` for 100 cycles with the clock running, holds ``rst_n`` low
-from two cycles before ``scan_en`` falls to four after, fills the memories
-again, runs mixed traffic and reads every sector back. It judges no port and
-no clock gate while ``scan_en`` is high or in the four edges after it falls.
+From 847d527 until 87a55e3 the testbench had a thirteenth run, ``scan``, which
+held a response beat with ``rsp_ready`` low, raised ``scan_en`` for 100 cycles
+with the clock running, held ``rst_n`` low from two cycles before ``scan_en``
+fell to four after, filled the memories again, ran mixed traffic and read
+every sector back. It judged no port and no clock gate while ``scan_en`` was
+high or in the four edges after it fell. Since 87a55e3 the same steps end the
+``reset`` run, and the testbench has twelve runs (section "The shift in the
+reset run" below).
 
 On the RTL of 0112e95 (release 1.1) the run stopped at the first edge with
 ``scan_en`` high, in all three of the project's bench builds::
@@ -75,15 +78,15 @@ transfers and that ``rst_n`` is low at the first edge with ``scan_en`` low.
 Sign-off's run count
 --------------------
 
-The sign-off takes twelve bench runs at most, so with ``scan`` listed its
-design check fails::
+The sign-off's function rules allow twelve bench runs at most, so with
+``scan`` listed its design check failed::
 
     fail bench/runs: 13 runs (at most 12)
 
-The sign-off's bench, gate-level and mutants checks run all thirteen. The item
-is listed as a tool row in ``signoff/pending``, and ``make bench``,
-``bench-sim`` and ``bench-lanes4`` stand in for it. The bank's own bench list
-keeps its twelve runs.
+From a80fd6b until b30c4de the item stood in ``signoff/pending`` as a fault of
+the sign-off, which it was not: it is a stated rule, and the testbench now
+keeps to it (section "The shift in the reset run"). The bank's own bench list
+kept its twelve runs throughout.
 
 In a CI trial of the function checks at f0b44c3, run beside other work, the
 top counted 27 of 30 mutants and 20 of 20, with mutants 12, 14 and 28
@@ -111,3 +114,60 @@ The equivalence check proved the routed netlists of both levels against the
 mended RTL. ``make measure-hold`` on the same build gave release 1.1's counts
 (7,750 hold buffers at the top, 3,049 on scan hops). Run record *Top:
 sign-off*, section "Assertions in scan shift", has the command's lines.
+
+The shift in the reset run
+--------------------------
+
+The testbench's locked source now runs the steps of the former ``scan`` run at
+the end of the ``reset`` run, in task ``shift_and_reset``, and the ``reset``
+run's watchdog grew from 8000 to 10000 cycles. There is no ``scan`` run. The
+testbench was copied again from that source, and ``design.json`` and the
+simulator recipes list twelve runs (b30c4de, 87a55e3). The RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - 0112e95 RTL, the new testbench
+     - 87a55e3
+   * - ``make bench`` (Verilator)
+     - ``reset`` fails at the first shift edge (held_beat_stable, ``make bench
+       BENCH_RUNS=reset``)
+     - 12 of 12 pass
+   * - ``make bench-sim``
+     - not run
+     - 12 of 12 pass
+   * - ``make bench-lanes4``
+     - not run
+     - 12 of 12 pass
+
+The figures are unchanged: 2000 atomics per 1000 cycles in each build, latency
+12 cycles in Verilator and the simulator and 13 at four lanes.
+
+``make signoff SIGNOFF_JOBS=8 NUM_CORES=8`` from a clean clone of 87a55e3 took
+181 minutes, 149 of them in the top's sign-off, most of which its timing
+audit took on one thread for each mode. Both levels came out with release
+1.1's final DEFs (MD5 08684c32e7656a5c00d44f1d3607ec5f for the top,
+6f84fc1ca9ae95efccf68019b83d1eb2 for the bank)::
+
+    SIGNOFF PASS amu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  design       14 of 14 items passed, 115 s
+    PASS  bench        15 of 15 items passed, 139 s
+    PASS  gatesim      24 of 24 items passed, 2395 s
+    SIGNOFF OPEN amu_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The bank's bench list runs ``reset`` too, so its sign-off now shifts as well:
+its gate-level check passed 24 of 24 (twelve runs on each of its two
+netlists) and its mutants 30 of 30 and 20 of 20. At the top the gate-level
+check passed 24 of 24, the shift on both netlists, and the mutants counted 27
+of 30 and 20 of 20, with mutants 12, 14 and 28 surviving as in the run at
+a508fc4. The ir check was tried again and read the same 3.0023% and 3.3416%.
+The eight own checks passed with release 1.1's figures (flat timing SS +33.1
+ps setup, FF +9.9 ps hold; IR 1.210% and 1.229% for both levels together,
+0.838% to 0.978% for each bank copy fed through the top's via stacks), and
+``make handoff`` wrote its 27 files from a clean tree. ``make measure-hold``
+on the same build gave release 1.1's counts (7,750 hold buffers at the top,
+3,049 on scan hops). Run record
+*Top: sign-off*, section "The shift in the reset run", has the command's
+lines.

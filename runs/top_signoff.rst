@@ -575,3 +575,35 @@ figures (flat timing SS +33.1 ps setup, FF +9.9 ps hold; IR 1.210% and 1.229%
 together), and ``make handoff`` wrote 27 files. Its manifest counts one path
 that differs from the commit, the command's own log written into the clone.
 ``--release`` runs and further draws of the deck were not made.
+
+The shift in the reset run
+==========================
+
+The testbench's scan shift now ends the ``reset`` run, and the testbench has
+twelve runs again (b30c4de, 87a55e3; run record *Assertions in scan shift*).
+The RTL and the flow did not change. ``make signoff SIGNOFF_JOBS=8
+NUM_CORES=8`` from a clean clone of 87a55e3 rebuilt both levels to the final
+DEFs of release 1.1 (MD5 08684c32e7656a5c00d44f1d3607ec5f and
+6f84fc1ca9ae95efccf68019b83d1eb2). The top's whole run took 149 minutes, the
+timing audit of each mode on one thread most of it (a CI trial ran beside it
+for 21 of them)::
+
+    PASS  design       14 of 14 items passed, 115 s
+    PASS  bench        15 of 15 items passed, 139 s
+    PASS  gatesim      24 of 24 items passed, 2395 s
+    OPEN  ir           0 of 2 items passed, 3041 s
+            fail drop/VDD: 3.0023 % (at most 1.5), 21 mV at u_bank0 (84.723, 339.477) [open: tool: ...]
+            fail drop/VSS: 3.3416 % (at most 1.5), 23.4 mV at u_bank2 (299.925, 209.223) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 4139 s
+            note: survivor 12 (all): rtl/common/amu_clock_gate.sv:8: u_ingress.g_beat[1].u_gate.enable stuck at 1 ...
+            note: survivor 14 (all): rtl/spine/amu_spine_lane.sv:105: g_bank[2].u_lane.hold_pending stuck at 1 ...
+            note: survivor 28 (all): rtl/spine/amu_spine_hold.sv:153: u_ingress.g_beat[1].stored[156] inverted ...
+    PASS  drc          3 of 3 items passed, 5253 s
+    PASS  sdc          20 of 20 items passed, 8926 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN amu_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +29.9 ps at SS, hold +12.0 ps at FF, 296.23 mW, 16,638 um2 of cells and
+68,277 cells after synthesis are release 1.1's. The ir check, tried again,
+reads the same figures. The mutants came to 27 of 30 and 20 of 20, as in run
+U. ``--release`` runs and further draws of the deck were not made.
