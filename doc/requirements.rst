@@ -46,7 +46,7 @@ it last ran. Items that no run covers are collected under Gaps.
        bench-lanes4`` (the simulator, the last with every bank at four ALU
        lanes) at 87a55e3: 12 of 12 runs pass in each
    * - CI
-     - ``make test`` on a clean clone of 87a55e3 with an empty HOME, 21 minutes
+     - ``make test`` on a clean clone of eca057a with an empty HOME, 18 minutes
    * - Y
      - Synthesis of the bank at c87e1a0 and of the spine at 08084fe (run
        record *First synthesis*)

@@ -189,5 +189,5 @@ The shift in the reset run
 With the scan shift at the end of the ``reset`` run and twelve runs (87a55e3),
 the whole run of the top in ``make signoff`` from a clean clone of 87a55e3
 counted 27 of 30 and 20 of 20, mutants 12, 14 and 28 surviving, and the bank
-30 of 30 and 20 of 20. The CI trial at 87a55e3, run beside that command's
-timing audit, counted the same at the top.
+30 of 30 and 20 of 20. The CI trials at 87a55e3, run beside that command's
+timing audit, and at eca057a, run alone, counted the same at the top.
