@@ -1,4 +1,5 @@
-# testbench: every run in Verilator (bench) and in the simulator (bench-sim)
+# testbench: every run in Verilator (bench) and in the simulator (bench-sim); the top with four-lane
+# banks in the simulator (bench-lanes4); the bank alone at four and eight lanes in Verilator (bench-bank)
 
 VERILATOR ?= verilator
 BENCH_TOP := amu_tb
@@ -75,4 +76,30 @@ $(BENCH_LANES4_DIR)/files.f: $(TOP_RTL) $(BENCH_MODELS) $(BENCH_FILES) tests/ben
 bench-lanes4: $(BENCH_LANES4_DIR)/files.f
 	$(call bench_sim,$<,$(BENCH_LANES4_TOP),$(BENCH_LANES4_DIR))
 
-.PHONY: bench bench-sim bench-lanes4
+# The bank partition alone at each lane count, in Verilator, where the bank's parameter is set at
+# the bench's top. One build a lane count; each entry is the lane count, then the run's plusargs.
+BANK_BENCH_TOP := bank_lanes_tb
+BANK_BENCH_FILES := tb/amu_ref_model.sv tests/bench/$(BANK_BENCH_TOP).sv
+BANK_BENCH_RUNS ?= 4+seed=1 4+seed=2 8+seed=1
+BANK_BENCH_DIR := $(BUILD)/bench-bank
+
+$(BANK_BENCH_DIR)/lanes%/V$(BANK_BENCH_TOP): $(BANK_RTL) $(BENCH_MODELS) $(BANK_BENCH_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --assert -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module $(BANK_BENCH_TOP) -GALU_LANES=$* -Mdir $(@D) \
+	  $(BANK_RTL) $(BENCH_MODELS) $(BANK_BENCH_FILES) > $(@D)/build.log 2>&1 \
+	  || (tail -30 $(@D)/build.log; false)
+
+bench-bank: $(BANK_BENCH_DIR)/lanes4/V$(BANK_BENCH_TOP) $(BANK_BENCH_DIR)/lanes8/V$(BANK_BENCH_TOP)
+	@status=0; \
+	for run in $(BANK_BENCH_RUNS); do \
+	  lanes=$${run%%+*}; args=$${run#*+}; \
+	  start=$$(date +%s%N); \
+	  $(BANK_BENCH_DIR)/lanes$$lanes/V$(BANK_BENCH_TOP) +$$args +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BANK_BENCH_DIR)/$$run.log 2>&1; \
+	  seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); seconds=$$(printf '%d.%03d' $$((seconds / 1000)) $$((seconds % 1000))); \
+	  $(call bench_verdict,$(BANK_BENCH_DIR)/$$run.log,lanes=$$run); \
+	done; \
+	exit $$status
+
+.PHONY: bench bench-sim bench-lanes4 bench-bank
