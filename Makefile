@@ -52,7 +52,9 @@ signoff: bank-handoff top-handoff
 	fi; \
 	exit $$status
 
-test: ci-function ci-layout ci-early check-floorplan bench
+# The sign-off's bench builds every bank at its default of eight ALU lanes; bench-lanes4 and bench-bank
+# run the four-lane datapath, which that bench never builds.
+test: ci-function ci-layout ci-early check-floorplan bench bench-lanes4 bench-bank
 
 # Coverage runs from RTL freeze on. The two levels run side by side, each with its own jobs.
 CI_FUNCTION := lock,design,bench,mutants,coverage
