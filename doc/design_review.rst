@@ -352,8 +352,8 @@ Later work gave seven more findings. A cover whose run is still to come says so.
        fails on both faults. The sign-off's bench may not reach inside the
        design, so its mutants check still counts both as survivors (28 of
        30).
-     - ``make bench``, ``bench-sim`` and ``bench-lanes4`` (in ``make test``);
-       ``runs/mutants.rst``
+     - ``make bench``, ``bench-sim`` and ``bench-lanes4`` (``bench`` and
+       ``bench-lanes4`` in ``make test``); ``runs/mutants.rst``
    * - 5
      - The bank's band port budgets came from the first-estimate floorplan,
        with band B 48 um high. The placed top has band B at 64 um, so the

@@ -45,8 +45,16 @@ it last ran. Items that no run covers are collected under Gaps.
      - ``make bench`` (Verilator), ``make bench-sim`` and ``make
        bench-lanes4`` (the simulator, the last with every bank at four ALU
        lanes) at 87a55e3: 12 of 12 runs pass in each
+   * - L
+     - ``make bench-bank`` in the CI trial at ba257fc: the bank alone at four
+       ALU lanes (seeds 1 and 2) and at eight (seed 1), 3 of 3 runs pass, each
+       with about 3,000 responses checked at the bank's ports and the
+       uncontended latency (6 cycles at four lanes, 5 at eight). Run record
+       *Mutants at the top*, section "Byte enables of the four-lane second
+       pass"
    * - CI
-     - ``make test`` on a clean clone of eca057a with an empty HOME, 18 minutes
+     - ``make test`` on a clean clone of ba257fc with an empty HOME, 12 minutes,
+       exit 0
    * - Y
      - Synthesis of the bank at c87e1a0 and of the spine at 08084fe (run
        record *First synthesis*)
@@ -154,8 +162,11 @@ Rates, size and clocking
        estimate
    * - 4: ``ALU_LANES`` planned 8, accepted 4 to 8
      - ``ALU_LANES`` = 8 is built. ``make bench-lanes4`` runs all twelve runs at
-       four lanes, with latency figure 13. Four lanes are not laid out
-     - B
+       four lanes, with latency figure 13, and ``make bench-bank`` checks the
+       bank alone at four and at eight lanes at its ports; both are in ``make
+       test``. The sign-off's checks build eight lanes only, so no mutants run
+       draws from the four-lane branch. Four lanes are not laid out
+     - B, L, CI
      - met
    * - 5: one clock, 960 MHz, no asynchronous clocks
      - Functional SDC; the sign-off's crossings check (0 crossings)
@@ -519,6 +530,10 @@ These items are not covered, or only in part:
   survivors, since its bench may not reach inside the design; the project's
   bench kills both (G). Mutant 28 survived R, where the check's proof, which
   settled it as equivalent in release 1.1's run, ran out of time.
+- The four-lane branch of the bank's execute stage is outside the sign-off's
+  mutants and coverage checks, which build eight lanes only. ``make
+  bench-lanes4`` and ``make bench-bank`` judge it in CI (B, L), but no mutants
+  run draws from it.
 
 The size check, the drop in the via stacks, the clock-gate enables, the top's
 LEF, Liberty and SDC, the facing of the bank ports, the notch's share and the

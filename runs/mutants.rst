@@ -191,3 +191,90 @@ the whole run of the top in ``make signoff`` from a clean clone of 87a55e3
 counted 27 of 30 and 20 of 20, mutants 12, 14 and 28 surviving, and the bank
 30 of 30 and 20 of 20. The CI trials at 87a55e3, run beside that command's
 timing audit, and at eca057a, run alone, counted the same at the top.
+
+Byte enables of the four-lane second pass
+=========================================
+
+At ``ALU_LANES`` = 4 the bank's execute stage (``amu_bank_execute``, branch
+``g_two_pass``) works on the lower half of a sector in one cycle and on the
+upper half in the next, with the upper half's operands held for that cycle.
+This one-line fault in that branch passed ``make test`` at edf58cf::
+
+    rtl/bank/amu_bank_execute.sv:150
+      held_enable <= byte_enable[BE_BITS-1:BE_BITS/2];   as written
+      held_enable <= byte_enable[BE_BITS-1:BE_BITS/1];   the fault
+
+It reached no check in CI. The sign-off command builds every bank as the
+design description gives it, at eight lanes, where the branch does not exist:
+its bench and gate-level runs never build it, its mutants check draws nothing
+from it, and its coverage check does not count code that parameters switch
+off. ``make bench`` builds eight lanes as well, and ``make bench-lanes4``, the
+only target that built four-lane banks, was not in ``make test``.
+
+The fault selects ``byte_enable[31:32]``, a range that runs against the
+declared one and reaches past it. Verilator builds it, with two SELRANGE
+warnings (the order of the range, and index 32 outside 31:0), and the
+four-lane bank then leaves the upper half of sectors wrong (below). The
+simulator refuses to compile the line.
+
+``make bench-bank`` (``tests/bench/bank_lanes_tb.sv``, e73ffb5 and 059a969)
+now runs the bank alone in Verilator, with ``ALU_LANES`` set at the bench's
+own top, which Verilator takes where it refuses the defparam across levels that
+the top's four-lane build needs. It fills twelve sectors and sends 3,000 data
+requests back to back on the bank's credits: FILL, WRITE, READ and every
+atomic, narrow and wide, with byte enables of all bytes, one half, one 32- or
+64-bit word, or random bytes. Each response is checked at the bank's ports
+against the reference model's sector when the request was sent, and an
+isolated READ against the uncontended latency (five cycles at eight lanes,
+six at four). Its runs are seeds 1 and 2 at four lanes and seed 1 at eight.
+``make test`` now runs ``make bench-lanes4`` and ``make bench-bank`` (ba257fc).
+
+``make -k test`` with the new Makefile and benches, on a copy of edf58cf with
+the fault, run in a worktree of its own (11 minutes 31 seconds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Without the fault
+     - With the fault
+   * - Sign-off design, bench, mutants, coverage (both levels)
+     - pass
+     - pass (its lock check had no copy to compare in the worktree)
+   * - ``make bench`` (eight lanes)
+     - 12 of 12
+     - 12 of 12
+   * - ``make bench-lanes4``
+     - 12 of 12
+     - 0 of 12: the simulator refuses the line
+   * - ``make bench-bank``, four lanes, seeds 1 and 2
+     - pass, pass
+     - fail, fail: 2,000 and 1,935 errors, the first at cycle 55, a READ
+       whose upper half differs
+   * - ``make bench-bank``, eight lanes
+     - pass
+     - pass
+
+The column without the fault is the CI trial at ba257fc (``.ci/run`` on a
+clean clone with an empty HOME, exit 0 in 12 minutes 5 seconds). There the
+top's mutants check counted 27 of 30 and 20 of 20 (mutants 12, 14 and 28
+survive, as in run V) and the bank's 30 of 30 and 20 of 20. The bench of
+``make bench-bank`` also passes in the simulator, four-state, at both lane
+counts and both seeds, run by hand and not by a make target.
+
+Since ``make bench-lanes4`` catches this fault at compile time, the line was
+also given a form that the simulator compiles, with the upper half's enables
+all low except bit 0, which takes ``byte_enable[31]``
+(``{{(BE_BITS/2-1){1'b0}}, byte_enable[BE_BITS-1]}``). ``make bench-lanes4``
+then failed eleven of its twelve runs on data (``test=latency`` passed), such
+as::
+
+    ERROR cycle 1029: #2070 UMIN lane 3 sector 0x012 source 1 tag 0 order 0 scope 0 owner 0 wide 0 accepted at 1012: data expected 613a5cd4...
+         seen 7317dcbc...
+
+and ``make bench-bank`` failed both four-lane runs (1,997 and 1,922 errors)
+and passed the eight-lane one.
+
+The four-lane branch still has no mutants run: the sign-off command's check
+draws from the eight-lane build alone, and the project has no mutants run of
+its own. The faults above are the only ones tried there.
