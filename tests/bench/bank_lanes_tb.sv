@@ -53,36 +53,10 @@ module bank_lanes_tb #(
   logic brsp_inv;
   logic [SOURCE_BITS-1:0] brsp_inv_l1;
 
+  // every port by name, from the signals above
   amu_bank #(
     .ALU_LANES(ALU_LANES)
-  ) dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .breq_valid(breq_valid),
-    .breq_sector(breq_sector),
-    .breq_op(breq_op),
-    .breq_wide(breq_wide),
-    .breq_source(breq_source),
-    .breq_tag(breq_tag),
-    .breq_data(breq_data),
-    .breq_be(breq_be),
-    .breq_count(breq_count),
-    .breq_inv(breq_inv),
-    .breq_inv_l1(breq_inv_l1),
-    .breq_credit(breq_credit),
-    .brsp_valid(brsp_valid),
-    .brsp_data(brsp_data),
-    .brsp_source(brsp_source),
-    .brsp_tag(brsp_tag),
-    .brsp_status(brsp_status),
-    .brsp_count(brsp_count),
-    .brsp_inv(brsp_inv),
-    .brsp_inv_l1(brsp_inv_l1),
-    .brsp_credit(brsp_credit)
-  );
+  ) dut (.*);
 
   real period_ns = 1.04167;
 
